@@ -120,9 +120,11 @@ rows carry no data and are dropped. While aligned, every 4,096th row must be a m
 four lanes, and no other row may hold a marker. A lane that misses a marker or shows one out
 of place counts one marker error, and the core drops alignment and hunts again.
 
-The core counts a slip on a lane when the write pointer it has synchronized leads its read
-pointer by 7 words or more. A slip also drops alignment. Skew between lanes of up to 4 words,
-at any phase of the lane clocks and at 100 ppm on every lane, gives no slip; the
+While aligned, the core counts a slip on a lane when the write pointer it has synchronized
+leads its read pointer by 7 words or more. A slip also drops alignment, and the lane's read
+pointer then takes the synchronized write pointer. While hunting, a lane that reaches that
+lead jumps to the synchronized write pointer with no count. Skew between lanes of up to 4.0
+word times, lane clock phase included, at 100 ppm on every lane, gives no slip; the
 specification derives that figure.
 
 Cells and packets

@@ -1,0 +1,160 @@
+Hypericum-RB design review
+==========================
+
+The plan was read case by case against the requirements. Each concrete case was worked
+through the plan step by step: areas and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards. Each
+row below is a fault that could be shown with its failing case. The first ten rows come from
+the first reading. Rows 11 to 15 come from a second reading of the fixed plan. Every fix is
+in the specification.
+
+A run named in the last column is a run of the self-checking testbench (``workload``,
+``lanes_ppm``, ``resets``, ``resets_together``, ``congestion``, ``lane_errors``,
+``backpressure``, ``descriptors``, ``registers``) or a layout run. "Planned" means the run
+has not been made yet. A reference model test that is named there has been run and passes,
+which checks the rule but not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 1
+     - Port 5 shows beat 4 and the tool drops ``tp_ready`` in that cycle. An output
+       register loaded from a ready registered one cycle earlier loads beat 5, and beat 4 is
+       lost.
+     - High
+     - ``tp_ready`` drives the output register's load enable directly, within 353 ps less
+       setup and derate, and also feeds a skid register.
+     - ``backpressure``, with ``tp_ready`` dropped for one cycle at every beat position and at
+       random (planned). Placed timing of the ``tp_ready`` paths (planned). Model:
+       ``test_backpressure_keeps_every_beat_in_order``.
+   * - 2
+     - A one-cell packet to ports 0 and 1 needs two descriptor writes in macro 0 in one
+       cycle. Mask 0x0F at line rate needs 2.1 writes a cycle against one port. A lost
+       descriptor leaves copy counts that never reach zero, so cells leak.
+     - High
+     - Four descriptors to a row, a tail register per queue that the head can read, and a
+       write queue of four rows per macro. At most 0.53 row writes a cycle.
+     - ``descriptors``, with bursts of one-cell packets at masks 0x0F and 0x03 and a drain
+       that ends with 1,024 free cells and no descriptor lost (planned).
+   * - 3
+     - With three words of skew, a full check on the lane side, fed by the read pointer's
+       round trip through two synchronizers (about 5.6 lane words at the 678 ps bound),
+       counts slips while the data is still safe.
+     - High
+     - Lanes write unconditionally and nothing crosses back. The core counts a slip at a
+       lead of ``SLIP_LEAD`` = 7. The synchronized pointer lags by at most two words, so 7
+       is the largest safe value, and it covers 4.0 word times of skew at any phase.
+     - ``lanes_ppm``, 40,000 cycles at +100 then -100 ppm with three words of skew and the
+       lane clock phases swept, ending with no slip and no marker error. A run at 4.0 word
+       times with no slip, and one at 6 that must count a slip or stay unaligned (planned).
+       Model: ``test_three_words_of_skew_give_no_slip``, ``test_slip_rule_is_safe``.
+   * - 4
+     - One long packet on port 2 with ``tp_ready`` high. With two cells a port, each slot
+       turns over in 11 cycles, which gives 0.18 cells a cycle against the 0.25 of one beat a
+       cycle.
+     - Medium
+     - Three cells a port. A slot turns over in 11 cycles, which gives 0.27 cells a cycle,
+       with the request formed in the same cycle as the link return or free slot.
+     - ``backpressure``, one long packet on a single port, one beat a cycle after the first
+       cell (planned). Model: ``test_single_port_streams_one_beat_a_cycle``.
+   * - 5
+     - At 384 bits a 64-byte packet takes two cells, 1.06 cells a cycle against admission's
+       one. With a write-back on every read, a link macro also needs 1.06 writes a cycle.
+     - Medium
+     - ``CELL_BITS`` stays 512. The read that takes a count to zero writes nothing back.
+     - Trial synthesis record with the cell count at 512 (planned). ``workload`` printing
+       ``FIGURE egress_gbps`` at 798 or more (planned). Model:
+       ``test_sustained_rate_at_copy_factor_two`` (799.7 Gb/s).
+   * - 6
+     - Cell 0x010 with two copies. The first write-back waits, the second read frees the
+       cell, it is allocated again and linked, then the stale write-back lands. Separately,
+       two allocations in a row from the one bank with free cells get the same cell from a
+       two-stage find-first.
+     - High
+     - Frees pass through the in-order write-back queue, so a cell is free only after every
+       older write-back to it. Each bank keeps two cells found ahead and clears their bits
+       as they are found.
+     - ``congestion``, eight-copy multicast while three banks are full, with assertions that
+       no cell is allocated twice and that free and owned cells always make 1,024 (planned).
+   * - 7
+     - Lane 2's Gray pointer drops from 6 to 0 on one edge while its status crosses
+       separately, so the core reads stale entries. A core reset made the lane side count a
+       slip.
+     - High
+     - A lane reset drops the status first and zeroes the pointer three lane cycles later.
+       The core ignores the pointer while the status is low and takes it after 8 cycles of
+       status high. The lane side no longer depends on the core.
+     - ``resets`` (each reset alone in mid-traffic, asserted in every cycle of a pointer
+       crossing, then an access in the first cycle after) and ``resets_together`` (all at
+       minimum length from a random start), ending with no slip (planned). Model:
+       ``test_lane_reset_in_traffic``, ``test_core_reset_in_traffic``.
+   * - 8
+     - The tool-port outputs seem to miss 270 ps at 350 ps of clock latency.
+     - Rejected in part
+     - Port budgets count from the mean clock arrival at the registers, so the latency is
+       not charged. What stands: port registers within 30 ps of the mean, and LVT or SLVT
+       output flops, because an RVT scan flop takes about 120 ps of the 388 ps.
+     - Post-tree timing of every ``tp_`` output and a report of port register arrivals
+       against the mean, at both corners (planned).
+   * - 9
+     - The east strip at 25 um is 89% dense with two cells a port, and more with three.
+     - Medium
+     - The strip is set from the trial netlist, about 45 um, or the cell stores move into the
+       gap between the macro rows.
+     - Density map and layout picture of the first placement (planned).
+   * - 10
+     - Only M6 crosses a bank macro from west to east, and each macro row needs about 1,030
+       crossings (78% of its 1,312 tracks), which also carry straps and the clock trunk.
+     - Medium
+     - The eastern banks' write data and address go through the gap between the rows, M6
+       straps are sparse above the macros, and M6 use is recorded.
+     - Congestion map and M6 use over each macro from the first global route (planned).
+   * - 11
+     - Lane 1 slips in the middle of a packet. The lanes re-align and the next valid rows,
+       the tail of some other packet, are joined to the open packet, which is then sent as
+       one packet.
+     - High
+     - Every loss of alignment aborts the open packet, and valid rows are discarded until one
+       has first set.
+     - ``lane_errors``, a slip and a missing marker in mid-packet, checking that every packet
+       sent is whole (planned). Model: ``test_alignment_loss_aborts_and_waits_for_first``,
+       ``test_missing_marker_counts_and_realigns``.
+   * - 12
+     - A port's head reads row 5 of its queue from the descriptor macro while the full tail
+       for that row still waits in the write queue, and gets the old contents.
+     - High
+     - The head reads a row only after it has been written to the macro, and otherwise reads
+       the tail register.
+     - ``descriptors``, with a short queue drained while its rows wait in the write queue
+       (planned).
+   * - 13
+     - Packet A is dropped and the walker starts returning its cells. Packet B is dropped
+       before the walker finishes and its chain replaces A's, so A's remaining cells are lost
+       for good.
+     - High
+     - A new chain is appended to the pending one (the pending tail's next becomes the new
+       head), and the walker takes link read slots from the scheduler.
+     - ``congestion``, back-to-back drops ending with 1,024 free cells (planned). Model:
+       ``test_dropped_chains_are_appended``, ``test_drop_mid_packet_returns_all_cells``.
+   * - 14
+     - The buffer is full and one cell is freed. One cycle later the free count says 1, but
+       the find-first has not offered the cell yet, and a first cell is admitted with no
+       address to take.
+     - High
+     - Admission judges a full buffer by "no found cell ready", for first and later cells.
+     - ``congestion``, with a first cell arriving in each cycle after a free (planned).
+       Model: ``test_free_then_arrive_is_refused``.
+   * - 15
+     - Trial synthesis gives a count nearest the requirements' estimate at 384 bits, and the
+       sizing rule selects 384, which cannot carry back-to-back 64-byte packets (1.06 cell
+       writes a cycle against one).
+     - Medium
+     - ``CELL_BITS`` stays 512. The sizing rule does not pick a width on instance count
+       alone.
+     - Trial synthesis record (planned).

@@ -1,0 +1,743 @@
+Hypericum-RB specification
+==========================
+
+Hypericum-RB is the replication buffer slice of the tap aggregation chip. It takes one 400G
+tap feed as four 128-bit lanes, each on its own recovered clock, aligns them into 512-bit
+rows on the 1.475 GHz core clock, and classifies each packet to a set of eight tool ports.
+Each packet is stored once in a common buffer of 1,024 cells, and a copy of it is sent to
+every port that admitted it on a 128-bit valid/ready stream. The chip carries sixteen of
+these slices. The slice is one flat level, ``rb_slice``, on ASAP7 with 13 SRAM macros.
+
+What is seen at the pins and registers, with the outcome wherever two requests meet, is
+given in the Hypericum-RB interface document. This page gives the design behind it, the
+sizes and margins it rests on, and the plan for its layout. Where it and the requirements
+differ, the requirements stand.
+
+Figures marked *(estimate)* rest on the plan's cell counts, on typical-only SRAM views or on
+a rule of thumb. They are replaced by measured figures from trial synthesis and the first
+placed and routed runs.
+
+
+Design
+------
+
+A row is four lane words, one from each lane, read together once the lanes are aligned on
+their markers. A row is one cell of ``CELL_BITS`` = 512 bits. Its first 16 bits (lane 0,
+bits 15:0) are the header: valid, first, last and a 6-bit flow tag in the first cell of a
+packet. Rows with valid clear are idle and are not stored. A cell is stored and sent whole,
+header included.
+
+The slice has six units. Cells move through them from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Lane front end
+     - ``rb_lane_fe`` (one per lane), ``rb_lane_align``
+     - Writes each lane word into an 8-entry buffer on its own clock and aligns the four
+       lanes on their markers into one row on the core clock
+   * - Classifier
+     - ``rb_cell_pack``, ``rb_classifier``
+     - Passes rows as cells and looks up an 8-bit port mask from the first cell's flow tag
+   * - Admission
+     - ``rb_admission``, ``rb_free_list``
+     - Admits copies by a dynamic threshold per port, takes a free cell for every stored
+       cell and returns the cells of dropped packets
+   * - Cell buffer
+     - ``rb_bank`` (four), ``rb_link``
+     - Holds cell data in four banks, and a copy count and next pointer for every cell
+   * - Egress
+     - ``rb_desc_queue`` (two), ``rb_egress_sched``, ``rb_egress_port`` (eight)
+     - Queues one descriptor per packet and port, schedules bank reads and streams each
+       cell as four beats
+   * - Counters and register port
+     - ``rb_counters``, ``rb_reg_port``, ``rb_reg_target``
+     - Counts drops, partial drops, occupancy high-water marks, slips and marker errors, and
+       carries register accesses from ``reg_clk`` to the core
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``rb_sram_256x256``, ``rb_regfile_128x64``, ``rb_regfile_64x64``, ``rb_clock_gate``,
+``rb_sync``, ``rb_reset_sync``). Sizes and header positions are in the package ``rb_pkg``.
+
+
+Data flow
+---------
+
+Lanes
+~~~~~
+
+Each lane writes every word, with its marker bit, into an 8-entry by 129-bit buffer on its
+own clock. Every entry is a clock-gated register. The write pointer is 4 bits and Gray
+coded, and it is the register that selects the entry, so the pointer and the entry change on
+the same lane edge. A lane never waits for the core, and nothing crosses from the core back
+to a lane.
+
+The core synchronizes each write pointer with two flip-flops and compares the second stage's
+output directly with its own read pointer. While hunting, each lane drops words until a
+marker is at its head. Once all four heads are markers, the four lanes are read together
+whenever each has a word, which gives one row. Marker rows carry no data and are dropped.
+While aligned, every 4,096th row must be a marker on all four lanes and no other row may hold
+one. A lane that misses a marker or shows one out of place counts one marker error, and the
+core drops alignment and hunts again.
+
+A slip is counted on a lane when, while aligned, its synchronized write pointer leads its
+read pointer by ``SLIP_LEAD`` = 7 words or more. The lane's read pointer then takes the
+synchronized write pointer, and the core drops alignment and hunts. While hunting, a lane
+whose lead reaches ``SLIP_LEAD`` also takes the synchronized write pointer, but no slip is
+counted, because no aligned data was lost. The skew that these rules cover is derived under
+`Lane skew`_.
+
+Framing
+~~~~~~~
+
+Framing is decided at admission, on the cells in the order the lanes gave them:
+
+- A valid cell with first set starts a packet. A packet that is still open is aborted first,
+  in the same cycle.
+- A valid cell without first while no packet is open is discarded, with no count.
+- Every loss of alignment (slip, marker error, a lane in reset or with its status low)
+  aborts the open packet. It travels down the row pipeline behind the last good row, so it
+  reaches admission in order.
+- After alignment returns, valid cells are discarded until one has first set. This follows
+  from the two rules above, because the abort leaves no packet open.
+- A packet whose mask is 0 is discarded with no count.
+
+An aborted packet is dropped whole. Each port that admitted it counts one drop, its stored
+cells are returned, its descriptor reservations are released and its occupancy is removed.
+Without these rules, cells left over from before a slip or re-alignment would be joined to
+the next packet.
+
+Admission
+~~~~~~~~~
+
+Admission decides one cell per core cycle. At a packet's first cell, port ``p`` in the mask
+gets a copy when all of these hold in that cycle:
+
+- ``occ[p] < (free_count >> threshold_shift[p])``, an 11-bit unsigned compare,
+- ``used[p] < 128``, where ``used`` counts descriptors reserved or queued for ``p``,
+- at least one bank has a found cell ready (``found_valid != 0``).
+
+If some port is admitted, each refused port in the mask counts a partial-replication drop.
+If none is, each port in the mask counts a drop and the packet is discarded. Each stored
+cell takes one found cell and adds 1 to ``occ`` of every admitted port. A later cell that
+arrives with no found cell ready drops its packet whole, and the rest of that packet is
+discarded.
+
+The buffer is judged full by "no found cell ready", for first and later cells alike, and
+never by the free count. A freed cell enters the free count one cycle after it reaches the
+bitmap, but the find-first needs two cycles to offer it, so there is a cycle in which the
+count says 1 while no cell can be taken. A decision by the count in that
+cycle would admit a cell that has no address.
+
+The free list is four 256-bit bitmaps, one per bank. Each has a pipelined find-first that
+keeps two cells found ahead and clears their bits as they are found, so two allocations in a
+row from one bank never get the same cell. The writer takes banks in turn among those with a
+found cell ready.
+
+Cell buffer
+~~~~~~~~~~~
+
+Cell address bits 1:0 give the bank and bits 9:2 the row. Each bank is two
+``fakeram7_256x256`` side by side (512 bits by 256 rows). A write always wins its bank, and
+the scheduler grants no read on the bank being written.
+
+The link memory holds one 16-bit entry per cell: next cell (9:0), remaining copies (13:10)
+and last (14). Address bit 0 selects the link macro, bits 9:3 the row and bits 2:1 the
+16-bit field. A cell's entry is written when the next cell of its packet is allocated, or at
+the packet's end. A granted read returns the entry with the cell data. The copy count is
+decremented and written back through an in-order write-back queue per link macro, with
+forwarding to later reads of the same cell. The read that takes the count to zero writes
+nothing back and frees the cell through the same queue, so the cell reaches the free list
+only after every older write-back to it has landed. Link writes for new cells have priority
+over write-backs.
+
+Dropped chains are returned by a walker that reads one link entry a step and frees each cell
+through the write-back queue. It takes its read slots from the scheduler (``link_block``).
+A drop that arrives while the walker is busy is appended to the pending chain (the pending
+tail's next becomes the new head), so no chain is lost however close two drops come.
+
+Egress
+~~~~~~
+
+A descriptor is the head cell of a packet, written for each admitted port at the packet's
+last cell, so no port reads a cell that is not yet stored. Queue ``q`` lives in descriptor
+macro ``q`` div 4 and owns rows 32(``q`` mod 4) to 32(``q`` mod 4)+31, four descriptors to
+a row, 128 in all. Each queue gathers four descriptors in a tail register, and a full tail
+is written as one row through a write queue of four rows per macro. The head reads a row
+from the macro only after that row has been written, and otherwise reads the tail register,
+so a port never reads a stale row.
+
+Each port walks its packets: the head cell from its descriptor, then next pointers from the
+link returns until one has last set. Per cycle the scheduler grants at most one read on each
+link macro (banks 0 and 2 on macro 0, banks 1 and 3 on macro 1), round robin over the
+requesting ports. A port requests one cell at a time and only with a free slot. Its request
+is formed in the cycle that the link return or the free slot appears, with no register in
+between, because the margins under `Egress loops`_ have no room for one more cycle.
+
+Each port holds three cells. A cell leaves as four beats, beat ``k`` holding cell bits
+``128k+127:128k``. ``tp_ready`` drives the load enable of the port's output register
+directly and also feeds a skid register for the pipeline behind it. This is the only way a
+sender can hold a refused beat, because the ready of the same cycle decides whether the beat
+moved.
+
+Counters and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Drop, partial-drop and high-water counters per port and slip and marker-error counters per
+lane are 64 bits wide and live in the ``fakeregfile_64x64``. Events gather in small
+registers per counter and one read-modify-write engine visits the counters in turn. A core
+reset starts a clear of all 32 counters that runs for 64 core cycles after the core leaves
+reset. The engine visits each counter every 64 cycles. During the clear it writes each
+counter with the events gathered for it instead of zero, so an event that comes while the
+clear runs still reaches its counter within 64 cycles.
+
+Register accesses cross from ``reg_clk`` to the core as a four-phase request and acknowledge
+through two-flop synchronizers, with address and data held stable. The register port answers
+every access with ``reg_error`` while its synchronized core-ready is low, including an access
+already passed to the core.
+
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Row rate
+     - 781.25 MHz lane words against the 1.475 GHz core (677.9 ps / 1280 ps)
+     - 0.530 rows a cycle
+   * - Cell writes
+     - row rate less one marker row in 4,096
+     - 0.529 a cycle, against admission's 1
+   * - Cell reads at copy factor two
+     - 2 x 0.529
+     - 1.06 a cycle, against 2 (one per link macro)
+   * - Stream capacity per port
+     - four beats a cell
+     - 0.25 cells a cycle, 2 for eight ports
+   * - Average load per port
+     - 1.06 / 8
+     - 0.132 cells a cycle (53%)
+   * - Egress cell rate
+     - 1.06 x 512 bits x 1.475 GHz
+     - 799.8 Gb/s
+   * - Buffer
+     - 1,024 cells x 512 bits
+     - 64 KiB
+
+The reference model runs the sustained workload (back-to-back packets of one to eight cells,
+each to two ports, lanes at plus or minus 100 ppm with three words of skew) at 799.6 to
+799.8 Gb/s of egress with no drop, against the specification's 798 Gb/s.
+
+Cell width
+~~~~~~~~~~
+
+``CELL_BITS`` is 512. The requirements allow 384 to 512, and 384 would save about 19,000
+instances *(estimate)*, but it does not hold the line rate. At 384 bits a 64-byte packet takes
+two cells, so back-to-back 64-byte packets need 2 x 0.53 = 1.06 cell writes a cycle against
+admission's one, and 2.12 reads a cycle at copy factor two against a capacity of two. The
+line rate would then hold only for packets of 128 bytes or more. The sizing rule therefore
+never picks 384 on instance count alone. A trial count above what one level can hold on
+this machine (about 110,000 cells on ASAP7) goes back to a design review instead.
+
+Admission loop
+~~~~~~~~~~~~~~
+
+Rows reach admission at 0.53 a cycle on average, but two can come in consecutive cycles,
+because the lane words fall on an unrelated clock. The next decision depends on the free
+count and occupancies updated by this one, so the loop from
+``free_count`` and ``occ`` through the eight compares and back closes in one cycle. The loop
+has 677.9 - 20 = 657.9 ps less clock-to-output, setup and the 5% derate, about 570 ps of
+logic *(estimate)*. It is kept short by these choices:
+
+- The shift is a mux on ``free_count``, one per port (three levels).
+- Each compare is 11 bits, and the mask, the descriptor check and ``found_valid`` are a final
+  AND.
+- The next free count is selected from values precomputed from the registered ``free_sum``
+  (frees that entered the bitmaps at the last edge) and the take of this cycle.
+- Each ``occ`` update is selected from precomputed values for a stored cell, a read grant
+  and both.
+
+Egress loops
+~~~~~~~~~~~~
+
+The two loops of a port are counted in core cycles through the registers of the read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Port requests, scheduler computes the grant
+     - *g*
+   * - Grant visible at link and bank
+     - *g* + 1
+   * - Link return (next, last) visible at the port
+     - *g* + 3
+   * - Read data visible at the port (bank, channel and east registers)
+     - *g* + 6
+   * - Cell stored in the port
+     - *g* + 7
+   * - Beat 0 on ``tp_data``
+     - *g* + 8
+   * - Beat 3 on ``tp_data``, slot free, next request
+     - *g* + 11
+
+The read loop runs from one grant to the next grant of the same port, through the link
+return, and is 3 cycles. One port can therefore read a cell every 3 cycles, against the 4
+that it needs, which leaves one cycle a cell for a read deferred by a bank write.
+
+The data loop runs from the request to beat 0 on the pins, cycles *g* to *g* + 8, which is
+9 cycles. The slot is held for 3 more cycles while beats 1 to 3 leave, and the next request
+for that slot is made in the cycle that beat 3 is shown, so a slot turns over every 11
+cycles. Three slots give 3/11 = 0.27 cells a cycle against the 0.25 of the stream, and two
+would give 0.18. A request taken through a register would make the turnover 12 cycles and
+leave no margin at all.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+The worst case for a descriptor macro is a stream of one-cell packets to all four of its
+ports (mask 0x0F), 0.53 packets a cycle. Written one descriptor at a time this would be 2.12
+row writes a cycle against one write port. With four descriptors to a row each queue fills
+one row every four packets, so the macro takes 4 x 0.53 / 4 = 0.53 row writes a cycle. The
+four tails of a macro can fill in the same cycle, and the next fill comes at least four
+cycles later, so a write queue of four rows never overflows.
+
+Lane skew
+~~~~~~~~~
+
+A lane word is safe while its entry has not been rewritten. Word ``r`` sits in entry
+``r`` mod 8 until the lane writes word ``r`` + 8, so a read of ``r`` is safe if at most
+``r`` + 8 words have been written when the core captures it.
+
+The core decides in cycle *n* from the pointer that the first synchronizer stage sampled at
+edge *n* - 1, and captures the row at edge *n* + 1 through the read mux. The read mux is
+inside the crossing's 678 ps bound, so it adds no cycle. A word written after the pointer
+bus was sampled and before the row is captured is missed by the synchronized pointer. That
+window is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Two core cycles, edge *n* - 1 to *n* + 1
+     - 1,355.8
+   * - Pointer bus delay, at most
+     - 678
+   * - Lane and core clock skew, 60 ps each
+     - 120
+   * - Setup, hold and metastable aperture *(estimate)*
+     - 30
+   * - Window
+     - 2,183.8
+
+The fastest lane writes a word every 1279.9 ps (781.25 MHz + 100 ppm), so the window holds
+at most two writes. The synchronized pointer lags by at most two words, with 376 ps to spare
+before it could lag by three.
+
+Without a slip the lead is at most ``SLIP_LEAD`` - 1, so at most
+``r`` + ``SLIP_LEAD`` + 1 words have been written when ``r`` is captured. That is safe for
+``SLIP_LEAD`` <= 7.
+``SLIP_LEAD`` = 7 is therefore safe, and 8 is not. The reference model shows the failure at
+8: with every pointer bus at 678 ps and six words of skew, words are read from rewritten
+entries without a slip.
+
+The skew covered follows from the lead on the earliest lane. If the latest lane trails by
+``d`` word times, phase included, the earliest lane leads it by at most ``ceil(d)`` words.
+The common read pointer trails the latest lane's synchronized pointer by what that lane
+writes in one core cycle plus the difference between two pointer bus delays (up to 678 ps),
+the clock skew and the aperture, 677.9 + 678 + 120 + 30 = 1,505.9 ps, which is up to two
+words. The lead therefore stays at or below ``ceil(d)`` + 2, and no slip
+is counted while that is below 7, for any skew up to 4.0 word times at any phase of the lane
+clocks. The requirements ask for three words at any phase, which is at most 4.0 word times,
+so they are met with the phase as the margin. In the reference model, three words at any
+phase give a lead of at most 5, because real pointer buses are close to one another.
+
+Two rules of the RTL keep these figures true. The compare uses the second synchronizer
+stage directly, and the Gray pointer is the register that selects the entry. Either an extra
+register on the pointer or one more stage before the compare adds a word of lag, and then
+only ``SLIP_LEAD`` = 6 would be safe, which covers just 3.0 word times.
+
+Skew beyond 4.0 word times may be counted as slips, and from about 6 word times on the lanes
+do not align at all (``STATUS`` bit 4 stays 0).
+
+
+Floorplan
+---------
+
+The die is planned at 62% utilization, counting cells and macros over the core, and 1.4 to 1,
+wider east-west. The outline is an estimate until the trial netlist gives the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, about 85,000 instances *(estimate)*
+     - 14,000
+   * - 8 x ``fakeram7_256x256`` (33.25 x 84.0 um)
+     - 22,344
+   * - 4 x ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 1,124
+   * - 1 x ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 234
+   * - Core at 62%
+     - 60,800
+   * - Outline at 1.4 to 1 *(estimate)*
+     - 292 x 209 um
+
+Data flows west to east, and the blocks are placed in that order:
+
+- West strip: the four lane front ends, lane 0 at the north, each beside its pins and its
+  clock pin.
+- Centre: cell packer, classifier, admission, free list, register target and egress
+  scheduler, with the two link macros, the two descriptor macros and the counter macro.
+- East: the eight bank macros in two rows of four, the top row flush with the north core
+  edge and the bottom row with the south. Each row is two facing pairs, ``MY`` on the west of
+  a pair and ``R0`` on the east, so that the pins of both face one vertical channel. A bank is
+  one pair. Banks 0 and 1 form the north row and banks 2 and 3 the south row, the even bank
+  to the west. Each channel holds its bank's address, write data and read output registers
+  and its hold cells.
+- East strip: the eight tool ports, port 0 at the north, beside their pins. With three cells
+  a port the ports hold about 13,600 flops, about 6,000 um2 with their muxes *(estimate)*,
+  which needs a strip of about 45 um at 62%. The strip is set from the trial netlist. If it
+  cannot be that wide, each port's cell store moves into the gap between the macro rows and
+  only the output registers and beat selection stay at the pins.
+- South edge: ``core_clk`` and ``core_rst_n`` at the west end, then the scan ports, then the
+  register port at the centre.
+
+Two rows of macros take 168 um of the 209 um height, which leaves a gap of about 41 um
+*(estimate)* between them. Macros are ``R0`` or ``MY`` only, with halos, and the channels
+between rows of macros get soft placement blockages.
+
+A bank macro blocks M1 to M4, and M5 and M7 run north-south, so M6 is the only layer on which
+a signal crosses a macro from west to east. That is 1,312 tracks over the macro's 84 um at
+the 64 nm pitch. The western pair's read data (512 bits) crosses the eastern pair on M6 and
+has a pipeline register in the eastern channel. The eastern banks' write data and address
+go through the gap between the rows and up their channel instead, which keeps the M6
+crossings to about 40% of the tracks. M6 straps are kept sparse above the macros, and M6 use
+over each macro is recorded from the first global route.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Source and sinks
+   * - ``core_clk``
+     - 677.9 ps (1.475 GHz)
+     - 10 ns
+     - Chip PLL, pin at the southwest corner. Every core register and all macro clock pins
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1279.8 ps (781.25 MHz + 100 ppm)
+     - 10 ns
+     - Lane CDR, pin at its lane on the west edge. That lane's write side only, about 1,100
+       sinks *(estimate)*
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - Configuration clock, south edge. The register port only
+
+The five clocks are asynchronous to each other in both modes. Setup uncertainty is 20 ps on
+the core clock, 40 ps on the lane clocks and 300 ps on the register clock, hold uncertainty
+is 8 ps, and 5% OCV applies to every path.
+
+``core_clk`` enters at the southwest corner, and its farthest sinks, the east ports and banks,
+are about 500 um away. A root buffer at the pin drives a buffered trunk on M6 and M7 to the
+centre of the sinks, about 300 um *(estimate)*, and the tree builder builds below it with a
+bounded skew. The macros' clock pins hang on the register tree, so they share its latency.
+Every clock has at most 380 ps of insertion delay and 60 ps of skew over all of its sinks,
+registers and macro clock pins alike, at both corners. The trunk is planned at about 180 ps
+and the tree below it at about 150 ps *(estimate)*, which leaves 50 ps of the cap.
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay is
+not charged to them, but every register on a port path must lie within 30 ps of that mean.
+Clock gates are ICG cells behind ``rb_clock_gate``, with their test enable on ``scan_en``.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Lane input to its register at the pin
+     - 1279.8 - 576 - 40
+     - 663.8 ps less setup and derate
+   * - Lane input hold
+     - 40 - 8 - 30 (register late against the mean)
+     - 2 ps before the flop's hold time, so the hold repair may add a buffer on lane inputs
+   * - ``tp_ready`` to the output register's load enable
+     - 677.9 - 305 - 20
+     - 353 ps less setup, derate and up to 30 ps of early capture clock, for a fan-out of about
+       130 flops
+   * - Output register to ``tp_data``, ``tp_valid``, ``tp_last``
+     - 677.9 - 270 - 20
+     - 388 ps less derate and up to 30 ps of late launch clock
+   * - Register port
+     - 10 ns - 5 ns in and out
+     - about 4.7 ns after the 300 ps uncertainty
+
+An RVT scan flop's clock-to-output at the slow corner is about 120 ps into 5 fF *(estimate)*,
+a third of the output budget. The tool-port output registers are therefore LVT or SLVT. SLVT
+stays at most 32% of cells.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+     - Accesses a cycle
+   * - Cell data
+     - ``fakeram7_256x256``
+     - 8
+     - 4 banks of 2, 512 bits by 256
+     - One read or one write per bank
+   * - Copy count and next cell
+     - ``fakeregfile_128x64``
+     - 2
+     - 4 cells a row, split by address bit 0
+     - 1 read and 1 write each
+   * - Descriptor queues
+     - ``fakeregfile_128x64``
+     - 2
+     - 4 queues of 32 rows, 4 descriptors a row
+     - 1 read and 1 write each
+   * - Counters
+     - ``fakeregfile_64x64``
+     - 1
+     - One 64-bit counter a row
+     - 1 read and 1 write
+
+The kit's views of these macros are typical only, so every figure that depends on them is an
+estimate, and they take a 10% derate. Their clock-to-output is 218 ps before derate, so each
+read output is registered beside the macro, about 300 ps with derate. They need 50 ps of hold
+on every input, so each macro input gets either about five hold buffers or a falling-edge
+launch register beside the macro. The choice is made from a placed trial and recorded with
+its reason in the run record.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Lane write pointer to core (four Gray buses, 4 bits each)
+     - Two-flop synchronizer. Each bit under 678 ps and bits within 150 ps of each other, at
+       both corners
+   * - Lane buffer entries read by the core
+     - Qualified by the synchronized write pointer, read mux inside the 678 ps bound
+   * - Lane status to core
+     - Two-flop synchronizer
+   * - Register request to core, acknowledge and core-ready to ``reg_clk``
+     - Two-flop synchronizers, address and data held stable and qualified by the request
+   * - Reset pins
+     - Two-flop reset synchronizer in each domain
+
+Every crossing path gets ``set_max_delay -ignore_clock_latency`` of at most 678 ps and
+``set_false_path -hold``. No clock group or blanket false path is used.
+
+The Gray bus limits follow from the lane skew derivation. A bound of 678 ps, one core period,
+keeps the synchronized pointer's lag at two words. A spread of 150 ps is far below the
+1279.8 ps between two pointer changes, so at most one bit is in transition at any sampling
+edge and the sample is either the old or the new pointer. Each bus's source register and
+first synchronizer stage are placed together to keep both well inside these limits. The
+project's own report gives every bus's spread and delay at both corners.
+
+
+Resets
+------
+
+Each domain has its own active-low reset pin and a two-flop reset synchronizer. Every flop
+uses the synchronous reset from its domain's synchronizer, because no ASAP7 scan flop has an
+asynchronous reset. A domain's clock must run while its reset is low. A pin may fall and
+rise at any time, and the domain's logic follows two or three cycles later. No port accepts
+a transfer while the logic behind it is in reset. A lane in reset writes nothing,
+``tp_valid`` is 0 while the core is in reset, and the register port takes no request in its
+own reset and answers every access with ``reg_error`` while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - Seen by the others
+   * - ``rx_rst_n<i>``
+     - The lane drops its status bit and stops writing, and zeroes its write pointer three
+       lane cycles later
+     - The core sees the status low before the pointer can change, drops alignment, aborts
+       the open packet and ignores the lane. Once the status has been high for 8 core cycles,
+       the core takes the synchronized pointer as its read pointer and hunts. No slip or
+       marker error is counted for the lane
+   * - ``core_rst_n``
+     - Buffer, free list, queues, occupancies, ports, thresholds and the classifier table
+       return to their reset values, and the counter clear starts when reset ends
+     - Lanes keep writing. The register port sees core-ready low and answers with
+       ``reg_error``. After reset the core takes each lane's pointer as above and hunts
+   * - ``reg_rst_n``
+     - An access in flight is abandoned with no ``reg_ack``
+     - The core sees the request drop, does not acknowledge a request that has dropped, and
+       lowers its acknowledge. A write already carried to the core may have taken effect
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A pin low for *N* cycles gives at least *N* - 1 cycles of internal reset, because a pin
+edge that lands in the first synchronizer stage's aperture may lose one cycle. Each minimum
+below is that loss plus the internal reset that the domain's sequence and handshakes need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear
+     - Needed
+     - Specified
+   * - ``rx_rst_n<i>``
+     - Status drop, pointer zeroed three lane cycles later, one more cycle to hold it (4
+       internal cycles). The status low lasts 5.1 ns, far more than the 0.9 ns a core
+       synchronizer needs to see it, and the core sees it at most 2.0 ns after it falls,
+       against 3.8 ns before the pointer changes
+     - 5 lane cycles
+     - 16 lane cycles
+   * - ``core_rst_n``
+     - Core-ready low reaches the register port (678 ps and two ``reg_clk`` cycles, 20.7 ns),
+       the port answers and drops its request at its next edge (10 ns), and the drop reaches
+       the core (678 ps and two core cycles, 2.1 ns), all before the core leaves reset. That
+       is 32.8 ns or 49 core cycles after the first reset cycle, 50 internal cycles
+     - 51 core cycles
+     - 64 core cycles
+   * - ``reg_rst_n``
+     - The request is dropped at the first reset edge. The core sees it (2.1 ns), lowers its
+       acknowledge (0.7 ns), and the low reaches the port's synchronizer (0.7 ns), 3.4 ns in
+       all, inside the second of 2 internal cycles
+     - 3 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles
+
+Each specified length covers its derived minimum. The core's 8-cycle settle before it takes
+a lane pointer and the 64-cycle counter clear both run after the core leaves reset, so they
+do not lengthen it. They only delay the first alignment and the first counter read. The
+lane's settle works because the status rises at least one lane cycle after the pointer was
+zeroed, and the core then waits 8 core cycles (5.4 ns) against the 2.0 ns that the zeroed
+pointer needs to pass the synchronizer.
+
+
+Scan
+----
+
+All flops except the first stages of the reset synchronizers are scan flops (``SDFH``,
+inverting). There are 21 chains, each within one domain: 0 to 15 on ``core_clk``, 16 to 19 on
+``rx_clk0`` to ``rx_clk3``, and 20 on ``reg_clk``. They are stitched by location after the
+first global placement. Falling-edge flops, if any, come first in their chain. In shift mode
+``scan_en`` is 1 and every clock runs at 100 MHz from the tester. ``scan_out`` is tied low in
+the RTL and the scan ports are listed as inserted.
+
+
+Power grid
+----------
+
+The grid carries VDD and VSS only. M1 and M2 follow the rows, M5 and M6 straps reach the
+macros' M4 pins, M7 straps join M6 to the M8 and M9 mesh, and M8 and M9 carry power alone.
+Signals route on M1 to M7. The block's M9 straps are its power pins, which the chip top
+feeds. Static IR drop is at most 2.5% of the supply on each rail, at the power of the
+workload run with 6 mW added per ``fakeram7_256x256`` and 2 mW per register file, 58 mW for
+the macros in all.
+
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Plan
+   * - Admission loop
+     - One cycle, shaped as under `Admission loop`_
+   * - Macro read
+     - Macro output to a register beside it, about 300 ps with derate
+   * - Write data to banks
+     - A register at admission, a stage register and the channel register beside the macro
+   * - Bank to tool port
+     - Bank output, channel or east register, port buffer, one cycle each
+   * - Lane buffer to core row
+     - At most 678 ps, read mux into a core register
+   * - ``tp_ready``
+     - To the output register's load enable and a skid register, 353 ps less setup and derate
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, should
+reach within 5% of the period before the first full pass. Long paths are fixed in the RTL.
+Every timing exception has a written reason in the constraints.
+
+
+Reference model
+---------------
+
+``model/rb_model.py`` is a reference model of the whole slice at cell level, written before
+the RTL is judged. It runs cycle by cycle on the core clock. The lanes run on their own
+clocks in picoseconds, with their skew, ppm and pointer bus delays. It uses Python 3.11 and
+its standard library only.
+
+It models lane alignment with the pointer rule and a sampling aperture, markers and marker
+errors, framing, the 64-entry classifier table, admission by the rules above, the free list
+with two cells found ahead per bank, copy counts and frees, the walker with appended chains,
+descriptor counts, eight ports with three slots and four beats a cell under any
+``tp_ready`` pattern, the counters and the register map, and resets of the core and of each
+lane. It simplifies these parts:
+
+- The find-first, the free path, the link return, the read data path and the descriptor
+  push are fixed delays (2, 3, 3, 8 and 2 cycles), and the row pipeline to admission is 3.
+- Link writes land at once, and write-back queues never fill, so ``link_block`` is taken only
+  by the walker.
+- The descriptor macro, its tail registers and its write queue are not modelled. A
+  descriptor reaches its port's head two cycles after the push.
+- Register accesses land between two core cycles, without the handshake. A counter event
+  reaches its counter at once, and the counter clear takes no time.
+- The register port reset is not modelled.
+- A lane entry counts as rewritten if the lane wrote it before the capture edge plus the
+  aperture, which takes the shortest lane data path as zero.
+
+To run the tests, install pytest and run it on the folder::
+
+    python3 -m pip install pytest
+    python3 -m pytest -v model
+
+``python3 model/rb_model.py`` prints the figures used on this page: rates, the skew
+coverage of the slip rule, the minimum reset lengths and the sustained egress rate. The
+tests cover framing, admission (including a cell that arrives when the free count is 1 but
+no found cell is ready), partial and whole drops, appended chains, a drain to 1,024 free
+cells, one beat a cycle on a single port, back-pressure, the sustained rate, the slip rule,
+and resets in traffic. Each test was seen to fail on a deliberately broken copy of the model
+before it was kept.
+
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. It is frozen once trial synthesis has measured the size at
+``CELL_BITS`` = 512, the testbench's runs pass on it, and the first placed and routed run has
+confirmed the outline. The outline then joins the specification's limits.
