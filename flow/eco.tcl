@@ -1,0 +1,3 @@
+# rb_slice ECO
+
+error "eco: no ECO is defined for this database"

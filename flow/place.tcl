@@ -1,0 +1,31 @@
+# rb_slice placement
+
+set start_db [file join $::env(BUILD_DIR) floorplan.odb]
+source [file join [file dirname [info script]] setup.tcl]
+
+# Place globally
+global_placement -density $place_density -timing_driven
+write_db $build_dir/global.odb
+write_def $build_dir/global.def
+
+# Stitch the scan chains
+source [file join $flow_dir scan_stitch.tcl]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Save the placed design
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+puts "place: wrote $build_dir/placed.def"

@@ -1,0 +1,80 @@
+# rb_slice layout settings
+
+# Paths
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir [file dirname [info script]]
+set sdc_file [file join $flow_dir .. constraints ${design}_flow.sdc]
+
+# Cells kept out of repair
+# Scan flops and clock gates may be resized here, unlike in synthesis.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.4
+set core_margin 2.16
+set site asap7sc7p5t
+set bank_channel 20.0
+set east_strip 45.0
+set macro_halo 2.0
+set regfile_gap 0.0
+set regfiles_north {
+  fakeregfile_64x64  u_counters?u_mem?u_macro
+  fakeregfile_128x64 u_desc0?u_mem?u_macro
+  fakeregfile_128x64 u_desc1?u_mem?u_macro
+}
+set regfiles_south {
+  fakeregfile_128x64 u_link?u_mem0?u_macro
+  fakeregfile_128x64 u_link?u_mem1?u_macro
+}
+
+# Pins
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set pin_length 0.24
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m5_macro_pitch 5.4
+set m6_macro_pitch 21.6
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_regfile_pitch 4.0
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Scan
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R  SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_keep_plain {*rst_sync.reset_q1*}
+
+# Placement
+set place_density 0.65

@@ -1,0 +1,125 @@
+# Hypericum-RB replication buffer slice: sign-off configuration
+
+include = "signoff/rb_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/placed.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rb_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rb_slice_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Port budgets in shift
+# The specification budgets the functional ports in func only. Shift keeps the same delays, so that
+# every port stays timed in both modes, and the scan ports take a quarter of their chain's clock.
+[[timing.port]]
+name = ["rx_data*", "rx_marker*"]
+modes = ["shift"]
+input_ns = [0.040, 0.576]
+
+[[timing.port]]
+name = ["tp_data*", "tp_valid*", "tp_last*"]
+modes = ["shift"]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["tp_ready*"]
+modes = ["shift"]
+input_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_error", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the chains; the RTL ties scan_out low"
+
+# Crossings, reset pins first
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "in shift the second stage of each reset synchronizer loads its chain, so only the plain first stage samples the pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.gray_q*"]
+reason = "Gray-coded lane write pointer into the core, one bit changing per lane word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.up_q*"]
+reason = "lane status bit into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_entry*"]
+reason = "lane buffer entries, read by the core only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req*"]
+reason = "register request level into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_write*", "u_reg_port.xfer_addr*", "u_reg_port.xfer_wdata*"]
+reason = "register write flag, address and data, held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_target.xfer_ack*"]
+reason = "register acknowledge level into the register clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_target.xfer_rdata*", "u_reg_target.xfer_error*"]
+reason = "register read data and error flag, held from before the acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready*"]
+reason = "core reset status into the register clock"
