@@ -84,12 +84,14 @@ module rb_lane_align
       end
     end
 
-    // Snapshot every marker bit
-    // A head's marker bit is used only when seen_q shows the entry written, one cycle
-    // after the synchronizer did, so the entry has had two core cycles to settle.
+    // Capture each marker bit as its entry is seen written
+    // The load is qualified by the synchronized pointer, so the bit is taken at the same edge
+    // as seen_q moves past its entry, two core cycles after the synchronizer's first stage.
     for (genvar k = 0; k < 8; k++) begin : g_mark
       always_ff @(posedge clk) begin
-        mark_q[k] <= entry[i][k][WORD_BITS];
+        if (fresh != seen_q && seen_q[2:0] == 3'(k)) begin
+          mark_q[k] <= entry[i][k][WORD_BITS];
+        end
       end
     end
 
