@@ -17,6 +17,13 @@ repair_design
 
 # Legalize
 detailed_placement
+
+# Repair setup
+# Placement-time repair sizes and rebuffers the wide enables and the tp_ready fan-out, which the slew
+# repair above leaves on slow buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_place
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

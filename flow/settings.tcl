@@ -78,3 +78,6 @@ set scan_keep_plain {*rst_sync.reset_q1*}
 
 # Placement
 set place_density 0.65
+
+# Placement timing repair
+set setup_margin_place 10
