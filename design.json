@@ -98,10 +98,19 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload +seed=1",
+      "+test=lanes_ppm +seed=2",
+      "+test=resets +seed=3",
+      "+test=resets_together +seed=4",
+      "+test=resets_together +seed=5",
+      "+test=congestion +seed=6",
+      "+test=lane_errors +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=descriptors +seed=9",
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

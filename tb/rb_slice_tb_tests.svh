@@ -1,0 +1,950 @@
+// Test runs
+
+  real window_us = 12.0;
+
+  // Set lane clocks, skews and the watchdog for each run
+  function automatic void lane_defaults();
+    real period;
+    period = LANE_NOMINAL_FS;
+    watchdog_us = 60.0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_skew[i] = i;
+      lane_phase_fs[i] = longint'(period * (0.15 + 0.23 * i));
+    end
+    case (test_name)
+      "workload": begin
+        watchdog_us = 40.0;
+      end
+      "lanes_ppm": begin
+        watchdog_us = 80.0;
+
+        // Switch lane 3 first and lane 0 last, so that the lanes drift 0.75 of a word apart and their
+        // relative phases sweep while the skew stays within the four words covered
+        for (int i = 0; i < LANES; i++) begin
+          lane_ppm[i] = 100.0;
+          lane_ppm_next[i] = -100.0;
+          lane_switch_cycle[i] = 19000 + 1250 * (3 - i);
+          lane_phase_fs[i] = longint'(period * (0.3 - 0.1 * i / 3.0));
+        end
+      end
+      "resets": begin
+        lane_skew[0] = 0;
+        lane_skew[1] = 2;
+        lane_skew[2] = 1;
+        lane_skew[3] = 3;
+      end
+      "resets_together": begin
+        watchdog_us = 40.0;
+        lane_skew[0] = 1;
+        lane_skew[1] = 0;
+        lane_skew[2] = 2;
+        lane_skew[3] = 1;
+        for (int i = 0; i < LANES; i++) begin
+          lane_ppm[i] = real'(random_range(-50, 50));
+          lane_phase_fs[i] = longint'(period * real'(random_range(0, 99)) / 100.0);
+        end
+      end
+      "lane_errors": begin
+        watchdog_us = 50.0;
+        lane_skew[0] = 0;
+        lane_skew[1] = 1;
+        lane_skew[2] = 4;
+        lane_skew[3] = 2;
+        lane_phase_fs[0] = longint'(period * 0.5);
+        lane_phase_fs[1] = longint'(period * 0.3);
+        lane_phase_fs[2] = longint'(period * 0.5);
+        lane_phase_fs[3] = longint'(period * 0.6);
+      end
+      "registers": begin
+        watchdog_us = 60.0;
+      end
+      default: begin
+        watchdog_us = 40.0;
+      end
+    endcase
+  endfunction
+
+  function automatic void lane_plusargs();
+    real value;
+    int number;
+    for (int i = 0; i < LANES; i++) begin
+      if ($value$plusargs($sformatf("ppm%0d=%%f", i), value)) begin
+        lane_ppm[i] = value;
+      end
+      if ($value$plusargs($sformatf("phase_ps%0d=%%f", i), value)) begin
+        lane_phase_fs[i] = longint'(value * 1000.0);
+      end
+      if ($value$plusargs($sformatf("skew%0d=%%d", i), number)) begin
+        lane_skew[i] = number;
+      end
+    end
+    void'($value$plusargs("window_us=%f", window_us));
+  endfunction
+
+  // Report progress
+  initial begin
+    #(5000.0);
+    forever begin
+      if (!finished) begin
+        note($sformatf("progress: %0d packets sent, %0d delivered, %0d errors", packet_count - 1,
+                       delivered_total, errors));
+      end
+      #(5000.0);
+    end
+  end
+
+  // Tag plans
+  function automatic byte pair_mask(int tag);
+    if (tag >= 1 && tag <= 8) begin
+      return byte'((1 << (tag - 1)) | (1 << (tag % 8)));
+    end
+    return byte'((1 << (tag - 9)) | (1 << (tag - 5)));
+  endfunction
+
+  // Tags 1 to 12 carry two copies each, and every port is in three of them
+  task automatic configure_pairs();
+    traffic_tags.delete();
+    for (int tag = 1; tag <= 12; tag++) begin
+      set_class(tag, pair_mask(tag));
+      traffic_tags.push_back(tag);
+    end
+  endtask
+
+  task automatic configure_singles();
+    for (int p = 0; p < PORTS; p++) begin
+      set_class(16 + p, byte'(1 << p));
+    end
+  endtask
+
+  function automatic void traffic_profile(int idle, int gap, int single, int longest);
+    traffic_idle_percent = idle;
+    traffic_gap_percent = gap;
+    traffic_single_percent = single;
+    traffic_max_cells = longest;
+  endfunction
+
+  task automatic settle();
+    wait_queue_sent();
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ports_quiet();
+    int n;
+    for (n = 0; n < 40000; n++) begin
+      @(negedge core_clk);
+      if (quiet_cycles >= 300) begin
+        break;
+      end
+    end
+    checks++;
+    if (n >= 40000) begin
+      fail("ports did not go quiet");
+    end
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  // Capture the packet a queued request opens
+  task automatic wait_open_from(input int row, output int id);
+    wait (open_packet != 0 && packet_first_row[open_packet] >= row);
+    id = open_packet;
+  endtask
+
+  // Sustained case: 400 Gb/s in, two copies of every packet
+  task automatic test_workload();
+    realtime start;
+    realtime stop;
+    real gbps;
+    bring_up();
+    configure_pairs();
+    traffic_profile(0, 0, 50, 8);
+    set_ready_all(READY_HIGH, 0);
+    traffic_on = 1'b1;
+    note("traffic on, every row a cell");
+    #(1500.0);
+    @(negedge core_clk);
+    window_beats = 0;
+    measuring = 1'b1;
+    start = $realtime;
+    #(window_us * 1000.0);
+    @(negedge core_clk);
+    measuring = 1'b0;
+    stop = $realtime;
+    gbps = real'(window_beats) * 128.0 / (stop - start);
+    note($sformatf("%0d beats in %0.1f ns", window_beats, stop - start));
+    $display("FIGURE egress_gbps %0.2f", gbps);
+    check(gbps >= 798.0, $sformatf("egress %0.2f Gb/s is below 798 Gb/s", gbps));
+    drain();
+    finish_checks(1'b1);
+    check_lanes_clean();
+  endtask
+
+  // 40,000 lane cycles, +100 ppm then -100 ppm, three words of skew
+  task automatic test_lanes_ppm();
+    bit [31:0] status;
+    bring_up();
+    configure_pairs();
+    traffic_profile(20, 5, 40, 12);
+    traffic_on = 1'b1;
+    note("traffic on, lanes at +100 ppm");
+    for (int k = 5000; k <= 35000; k += 5000) begin
+      wait (lane_cycles[0] >= k);
+      note($sformatf("lane cycle %0d, lane 0 at %0.0f ppm, lane 3 at %0.0f ppm", k, lane_ppm[0], lane_ppm[3]));
+    end
+    wait (lane_cycles[0] >= 39000);
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS");
+    drain();
+    wait (lane_cycles[0] >= 40000 && lane_cycles[3] >= 40000);
+    note($sformatf("lane cycles %0d %0d %0d %0d", lane_cycles[0], lane_cycles[1], lane_cycles[2], lane_cycles[3]));
+    finish_checks(1'b1);
+    check_lanes_clean();
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS");
+  endtask
+
+  // Reset a lane once its clock rises in a given twelfth of the core cycle
+  task automatic lane_reset_at_phase(input int i, input int bin);
+    real phase;
+    for (int n = 0; n < 400; n++) begin
+      @(posedge rx_clk[i]);
+      phase = $realtime - core_rise_time;
+      if (int'(phase * 12.0 / core_period_ns - 0.5) == bin) begin
+        break;
+      end
+    end
+    note($sformatf("lane %0d reset, its clock rising %0.0f ps after core_clk", i, phase * 1000.0));
+    lane_reset_pulse(i, 16);
+  endtask
+
+  // Reset the register port k cycles into a write, then read in the first cycle after it
+  task automatic reg_reset_during_write(input int k);
+    int p;
+    bit [31:0] rdata;
+    bit error;
+    bit acked;
+    p = k % PORTS;
+    @(negedge reg_clk);
+    fork
+      reg_access(1'b1, ADDR_THRESHOLD + 12'(p), 32'h3, rdata, error, acked, 1'b1);
+      begin
+        repeat (k) @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_abort = 1'b1;
+        reg_req = 1'b0;
+      end
+    join
+    reg_reset_release(4);
+    reg_access(1'b0, ADDR_THRESHOLD + 12'(p), '0, rdata, error, acked, 1'b1);
+    checks++;
+    if (!acked || error !== 1'b0 || (rdata !== 32'h1 && rdata !== 32'h3)) begin
+      fail($sformatf("read after a register-port reset %0d cycles into a write: ack %b, error %b, data %h",
+                     k, acked, error, rdata));
+    end else begin
+      note($sformatf("register-port reset %0d cycles into a write: the write %s", k,
+                     rdata === 32'h3 ? "took effect" : "was dropped"));
+    end
+    set_threshold(p, 1);
+  endtask
+
+  // Reset the core k register cycles into a write. The write may finish before the reset or end with
+  // reg_error, but the threshold must read its reset value afterwards in both cases.
+  task automatic core_reset_during_write(input int k);
+    int p;
+    bit [31:0] rdata;
+    bit error;
+    bit acked;
+    p = k % PORTS;
+    @(negedge reg_clk);
+    fork
+      reg_access(1'b1, ADDR_THRESHOLD + 12'(p), 32'h6, rdata, error, acked, 1'b1);
+      begin
+        repeat (k) @(negedge reg_clk);
+        #(real'(k) * 0.61);
+        core_reset_pulse(64, 1'b0);
+      end
+    join
+    checks++;
+    if (!acked || (error === 1'b1 && rdata !== 32'h0)) begin
+      fail($sformatf("write with a core reset %0d cycles into it: ack %b, error %b, data %h", k, acked, error,
+                     rdata));
+    end
+    reg_expect(ADDR_THRESHOLD + 12'(p), 32'h1, $sformatf("THRESHOLD_SHIFT[%0d] after a core reset %0d cycles into a write to it", p, k));
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    bit [31:0] rdata;
+    bit error;
+    bit acked;
+    int target;
+    bring_up();
+    configure_pairs();
+    traffic_profile(10, 5, 40, 8);
+    set_ready_all(READY_RANDOM, 20);
+    traffic_on = 1'b1;
+    note("traffic on");
+
+    // Core reset with a write arriving while it holds
+    wait_rows(MARKER_ROWS - 2900);
+    note("core reset with a register write during it");
+    next_epoch_row = MARKER_ROWS;
+    fork
+      core_reset_pulse(64);
+      begin
+        wait (core_low_cycles >= 4);
+        reg_expect_error(1'b1, ADDR_THRESHOLD + 12'd2, 32'h5, "core in reset");
+      end
+    join
+    reg_expect(ADDR_THRESHOLD + 12'd2, 32'h1, "THRESHOLD_SHIFT[2] after a write during core reset");
+
+    // Core resets swept over a register write
+    note("core resets during register writes");
+    for (int k = 0; k < 8; k++) begin
+      core_reset_during_write(k);
+    end
+
+    // Core reset with accesses in the first cycle after it
+    wait_rows(MARKER_ROWS - 1300);
+    note("core reset with accesses in the first cycle after it");
+    set_ready_all(READY_LOW, 0);
+    core_reset_pulse(64);
+    reg_read_first(ADDR_COUNTER + 12'(2 * counter_slips(0)), rdata, error, acked);
+    check(acked && error === 1'b0 && rdata === 32'h0,
+          $sformatf("slip counter read in the first cycle after core reset: ack %b, error %b, data %h",
+                    acked, error, rdata));
+    reg_expect(ADDR_ID, ID_VALUE, "ID after core reset");
+    reg_expect(ADDR_CLASS + 12'd1, 32'h0, "CLASS_TABLE[1] after core reset");
+    configure_pairs();
+    set_ready_all(READY_RANDOM, 20);
+    wait_rows(MARKER_ROWS + 200);
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS after core reset");
+
+    // Register-port resets swept over the handshake
+    note("register-port resets");
+    for (int k = 1; k <= 8; k++) begin
+      reg_reset_during_write(k);
+    end
+
+    // Lane resets swept over the core clock phase
+    for (int i = 0; i < LANES; i++) begin
+      target = (i + 2) * MARKER_ROWS;
+      wait_rows(target - 700);
+      note($sformatf("lane %0d resets", i));
+      mark_unsure($realtime - 60.0, target);
+      for (int n = 0; n < 3; n++) begin
+        lane_reset_at_phase(i, i + 4 * n);
+        repeat (40) @(posedge rx_clk[i]);
+      end
+      wait_rows(target + 300);
+      reg_expect(ADDR_STATUS, 32'h1f, $sformatf("STATUS after lane %0d resets", i));
+    end
+
+    wait_rows(5 * MARKER_ROWS + 1500);
+    drain();
+    finish_checks(1'b1);
+    check_lanes_clean();
+  endtask
+
+  // Step away from every clock's rising edge
+  task automatic wait_clear_of_edges();
+    real gap;
+    real period;
+    bit close;
+    for (int n = 0; n < 1000; n++) begin
+      close = 1'b0;
+      gap = $realtime - core_rise_time;
+      if (gap < 0.06 || core_period_ns - gap < 0.06) close = 1'b1;
+      gap = $realtime - reg_rise_time;
+      if (gap < 0.06 || 10.0 - gap < 0.06) close = 1'b1;
+      for (int i = 0; i < LANES; i++) begin
+        period = real'(lane_period_fs[i]) * 1.0e-6;
+        gap = $realtime - lane_rise_time[i];
+        if (gap < 0.06 || period - gap < 0.06) close = 1'b1;
+      end
+      if (!close) begin
+        break;
+      end
+      #(0.037);
+    end
+  endtask
+
+  task automatic release_lane_after(input int i, input int cycles);
+    repeat (cycles) @(posedge rx_clk[i]);
+    @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+  endtask
+
+  // Every reset together at its minimum length, from traffic and registers in random states
+  task automatic test_resets_together();
+    bit [31:0] rdata;
+    bit error;
+    bit acked;
+    bit [31:0] status;
+    int restart_row;
+    realtime core_release;
+    realtime first_access;
+    bring_up();
+
+    note("random configuration and traffic");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, random_range(0, 7));
+    end
+    traffic_tags.delete();
+    for (int tag = 1; tag <= 16; tag++) begin
+      set_class(tag, byte'(random_range(0, 255)));
+      traffic_tags.push_back(tag);
+    end
+    traffic_tags.push_back(63);
+    traffic_profile(5, 10, 30, 16);
+    for (int p = 0; p < PORTS; p++) begin
+      set_ready(p, random_range(0, 4), random_range(2, 60));
+    end
+    traffic_on = 1'b1;
+    wait_rows(generate_next + random_range(600, 1400));
+    fork
+      begin
+        bit [31:0] junk_data;
+        bit junk_error;
+        bit junk_acked;
+        reg_access(random_percent(50), ADDR_CLASS + 12'(random_range(1, 16)), random32(), junk_data,
+                   junk_error, junk_acked);
+      end
+    join_none
+    repeat (random_range(1, 8)) @(negedge reg_clk);
+    #(real'(random_range(0, 9999)) / 1000.0);
+    wait_clear_of_edges();
+
+    note("every reset asserted");
+    for (int i = 0; i < LANES; i++) begin
+      rx_rst_n[i] = 1'b0;
+    end
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_abort = 1'b1;
+    reg_req = 1'b0;
+    shadow_core_reset();
+    restart_row = restart_markers(400.0);
+    next_epoch_row = restart_row;
+    core_release = 0.0;
+    fork
+      release_lane_after(0, 16);
+      release_lane_after(1, 16);
+      release_lane_after(2, 16);
+      release_lane_after(3, 16);
+      begin
+        repeat (64) @(posedge core_clk);
+        set_ready_all(READY_HIGH, 0);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_release = $realtime;
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        reg_abort = 1'b0;
+        first_access = $realtime;
+        reg_access(1'b0, ADDR_ID, '0, rdata, error, acked, 1'b1);
+      end
+    join
+    note("every reset released");
+
+    // Accept reg_error on the first read only while the core may still have been in reset
+    checks++;
+    if (!acked) begin
+      fail("no reg_ack for the read in the first cycle after the register-port reset");
+    end else if (error === 1'b1) begin
+      if (rdata !== 32'h0) begin
+        fail($sformatf("read ended with reg_error and reg_rdata %h", rdata));
+      end
+      if (first_access > core_release + 30.0) begin
+        fail("read in the first cycle after reset ended with reg_error although the core was out of reset");
+      end
+    end else if (rdata !== ID_VALUE) begin
+      fail($sformatf("ID reads %h in the first cycle after reset", rdata));
+    end
+
+    // Check reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(ADDR_THRESHOLD + 12'(p), 32'h1, $sformatf("THRESHOLD_SHIFT[%0d] after reset", p));
+      reg_expect(ADDR_OCCUPANCY + 12'(p), 32'h0, $sformatf("OCCUPANCY[%0d] after reset", p));
+    end
+    for (int tag = 1; tag <= 16; tag++) begin
+      reg_expect(ADDR_CLASS + 12'(tag), 32'h0, $sformatf("CLASS_TABLE[%0d] after reset", tag));
+    end
+    for (int n = 0; n < 32; n++) begin
+      reg_expect(ADDR_COUNTER + 12'(2 * n), 32'h0, $sformatf("COUNTER_LO[%0d] after reset", n));
+    end
+    reg_read(ADDR_STATUS, status);
+    check(status[3:0] === 4'hf, $sformatf("STATUS %h after reset, lanes not up", status));
+
+    note("full function after the resets");
+    configure_pairs();
+    traffic_tags.push_back(63);
+    traffic_profile(10, 5, 40, 8);
+    wait_aligned(1000.0);
+    wait_rows(restart_row + 1500);
+    drain();
+    finish_checks(1'b1);
+    check_lanes_clean();
+  endtask
+
+  // Thresholds, partial drops and whole drops
+  task automatic test_congestion();
+    int free;
+    int occupancy [PORTS];
+    int total;
+    longint unsigned drops [PORTS];
+    longint unsigned partials [PORTS];
+    bring_up();
+    configure_singles();
+    set_class(24, 8'h18);
+    traffic_on = 1'b0;
+
+    note("port 0 fills at shift 1 with 8-cell packets");
+    set_ready(0, READY_LOW, 0);
+    for (int n = 0; n < 60; n++) begin
+      send_packet(16, 8);
+      if (n % 10 == 5) begin
+        send_packet(63, 2);
+      end
+    end
+    settle();
+    read_occupancy(0, occupancy[0]);
+    read_free(free);
+    note($sformatf("OCCUPANCY[0] %0d, FREE_COUNT %0d", occupancy[0], free));
+    check(free + occupancy[0] == BUFFER_CELLS, "FREE_COUNT + OCCUPANCY[0] is not 1024");
+    check(occupancy[0] >= (free >> 1), "port 0 admitted past its threshold");
+    check(occupancy[0] - 8 < ((free + 8) >> 1), "port 0 refused a packet under its threshold");
+
+    note("port 1 fills at shift 3 with 4-cell packets");
+    set_threshold(1, 3);
+    set_ready(1, READY_LOW, 0);
+    for (int n = 0; n < 40; n++) begin
+      send_packet(17, 4);
+    end
+    settle();
+    read_occupancy(1, occupancy[1]);
+    read_free(free);
+    note($sformatf("OCCUPANCY[1] %0d, FREE_COUNT %0d", occupancy[1], free));
+    check(free + occupancy[0] + occupancy[1] == BUFFER_CELLS, "FREE_COUNT + OCCUPANCY[0..1] is not 1024");
+    check(occupancy[1] >= (free >> 3), "port 1 admitted past its threshold");
+    check(occupancy[1] - 4 < ((free + 4) >> 3), "port 1 refused a packet under its threshold");
+
+    note("port 2 reaches 128 descriptors with one-cell packets");
+    set_threshold(2, 0);
+    set_ready(2, READY_LOW, 0);
+    for (int n = 0; n < 140; n++) begin
+      send_packet(18, 1);
+    end
+    settle();
+    read_occupancy(2, occupancy[2]);
+    read_free(free);
+    note($sformatf("OCCUPANCY[2] %0d, FREE_COUNT %0d", occupancy[2], free));
+    check(occupancy[2] >= 124 && occupancy[2] <= 132,
+          $sformatf("port 2 holds %0d one-cell packets, expected about 128", occupancy[2]));
+    check(free + occupancy[0] + occupancy[1] + occupancy[2] == BUFFER_CELLS,
+          "FREE_COUNT + OCCUPANCY[0..2] is not 1024");
+
+    note("port 5 fills at shift 7");
+    set_threshold(5, 7);
+    set_ready(5, READY_LOW, 0);
+    for (int n = 0; n < 40; n++) begin
+      send_packet(21, 1);
+    end
+    settle();
+    read_occupancy(5, occupancy[5]);
+    read_free(free);
+    note($sformatf("OCCUPANCY[5] %0d, FREE_COUNT %0d", occupancy[5], free));
+    check(occupancy[5] >= (free >> 7), "port 5 admitted past its threshold");
+    check(occupancy[5] - 1 < ((free + 1) >> 7), "port 5 refused a packet under its threshold");
+    set_threshold(5, 1);
+    set_ready_all(READY_HIGH, 0);
+    wait_ports_quiet();
+    check_empty();
+
+    note("port 3 refused while port 4 takes every copy");
+    set_threshold(3, 2);
+    set_ready(3, READY_LOW, 0);
+    for (int n = 0; n < 100; n++) begin
+      send_packet(24, 4);
+    end
+    settle();
+    wait (port_quiet[4] >= 300);
+    read_occupancy(3, occupancy[3]);
+    read_occupancy(4, occupancy[4]);
+    read_free(free);
+    note($sformatf("OCCUPANCY[3] %0d, OCCUPANCY[4] %0d, FREE_COUNT %0d", occupancy[3], occupancy[4], free));
+    check(occupancy[4] == 0, "port 4 did not drain");
+    check(free + occupancy[3] == BUFFER_CELLS, "FREE_COUNT + OCCUPANCY[3] is not 1024");
+    check(occupancy[3] >= (free >> 2), "port 3 admitted past its threshold");
+    set_ready_all(READY_HIGH, 0);
+    wait_ports_quiet();
+    check_empty();
+
+    note("buffer runs out inside 150-cell packets");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 0);
+    end
+    set_ready_all(READY_LOW, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      send_packet(16 + p, 150);
+    end
+    settle();
+    total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_occupancy(p, occupancy[p]);
+      total += occupancy[p];
+    end
+    read_free(free);
+    note($sformatf("occupancies %0d %0d %0d %0d %0d %0d %0d %0d, FREE_COUNT %0d", occupancy[0], occupancy[1],
+                   occupancy[2], occupancy[3], occupancy[4], occupancy[5], occupancy[6], occupancy[7], free));
+    check(occupancy[6] == 0 && occupancy[7] == 0, "ports 6 and 7 keep cells of dropped packets");
+    check(free + total == BUFFER_CELLS, "FREE_COUNT + occupancies is not 1024 after the whole drops");
+    for (int n = 0; n < 4; n++) begin
+      send_packet(22, 2);
+    end
+    settle();
+    read_occupancy(6, occupancy[6]);
+    read_free(free);
+    check(occupancy[6] > 0, "port 6 admits nothing after the whole drop");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 1);
+    end
+    set_ready_all(READY_HIGH, 0);
+    wait_ports_quiet();
+
+    check_accounting(1'b0, drops, partials);
+    check_empty();
+    check(drops[0] > 0 && drops[1] > 0 && drops[2] > 0, "ports 0 to 2 counted no drops past their limits");
+    check(partials[0] == 0 && partials[1] == 0 && partials[2] == 0, "single-port packets counted partial drops");
+    check(partials[3] > 0 && drops[3] == 0, $sformatf("port 3: %0d partial drops, %0d drops", partials[3], drops[3]));
+    check(drops[4] == 0 && partials[4] == 0, "port 4 counted drops");
+    check(drops[5] > 0 && partials[5] == 0, "port 5 counted no drops past its threshold");
+    check(drops[6] == 1 && drops[7] == 1, $sformatf("ports 6 and 7 counted %0d and %0d drops, expected 1 each",
+                                                    drops[6], drops[7]));
+    check_lanes_clean();
+  endtask
+
+  // Lost marker, unequal marker, slip and framing errors
+  task automatic test_lane_errors();
+    int long_id;
+    int slip_low [LANES];
+    int slip_high [LANES];
+    int marker_count [LANES];
+    longint unsigned slips;
+    longint unsigned total_slips;
+    bring_up();
+    configure_pairs();
+    traffic_profile(15, 5, 40, 6);
+    traffic_on = 1'b1;
+    note("traffic on, lane 2 four words behind lane 0 at the same phase");
+
+    wait_rows(1200);
+    check_lanes_clean();
+
+    // Framing
+    wait_rows(2300);
+    traffic_on = 1'b0;
+    send_idle(3);
+    send_orphan(1);
+    send_idle(2);
+    send_truncated(2, 6, 2);
+    send_packet(2, 3);
+    send_orphan(3);
+    send_truncated(3, 4, 1);
+    send_truncated(4, 5, 3);
+    send_packet(5, 1);
+    wait_queue_sent();
+    traffic_on = 1'b1;
+    note("framing errors sent");
+
+    // Marker out of place on lane 1, inside a packet
+    wait_rows(2800);
+    traffic_on = 1'b0;
+    send_idle_until(2980);
+    send_packet(5, 40);
+    wait_open_from(2980, long_id);
+    packet_doomed[long_id] = 1'b1;
+    extra_marker_row[1] = 3000;
+    wait_lane_row(1, 3000);
+    mark_unsure($realtime - 60.0, MARKER_ROWS);
+    note("marker out of place on lane 1");
+    wait (open_packet != long_id);
+    traffic_on = 1'b1;
+    wait_rows(3300);
+    reg_expect(ADDR_STATUS, 32'h0f, "STATUS while hunting");
+
+    // At marker 2, lane 0 loses its marker and lane 2 falls five more words behind
+    wait_rows(2 * MARKER_ROWS - 200);
+    traffic_on = 1'b0;
+    send_idle_until(2 * MARKER_ROWS - 30);
+    send_packet(3, 60);
+    wait_open_from(2 * MARKER_ROWS - 30, long_id);
+    packet_doomed[long_id] = 1'b1;
+    lost_marker_row[0] = 2 * MARKER_ROWS;
+    wait_lane_row(2, 2 * MARKER_ROWS - 20);
+    lane_offset[2] += 5;
+    mark_unsure($realtime - 60.0, 3 * MARKER_ROWS);
+    note("marker missing on lane 0, lane 2 nine words behind");
+    wait (open_packet != long_id);
+    traffic_on = 1'b1;
+    wait_lane_row(2, 2 * MARKER_ROWS + 1000);
+    lane_offset[2] -= 5;
+    note("lane 2 back at four words");
+    reg_expect(ADDR_STATUS, 32'h0f, "STATUS while hunting");
+
+    wait_rows(3 * MARKER_ROWS + 300);
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS after the lane errors");
+    wait_rows(3 * MARKER_ROWS + 1500);
+    drain();
+    finish_checks(1'b1);
+    for (int i = 0; i < LANES; i++) begin
+      slip_low[i] = 0;
+      slip_high[i] = 1000000;
+      marker_count[i] = (i == 3) ? 0 : 1;
+    end
+    check_lane_counters(slip_low, slip_high, marker_count, marker_count);
+    total_slips = 0;
+    for (int i = 0; i < LANES; i++) begin
+      read_counter(counter_slips(i), slips);
+      total_slips += slips;
+    end
+    check(total_slips > 0, "no slip counted with lane 2 nine words behind lane 0");
+  endtask
+
+  // Ready dropped at every beat position and at random, then one long packet streaming
+  task automatic test_backpressure();
+    int stream_before;
+    bring_up();
+    configure_pairs();
+    set_class(18, 8'h04);
+    traffic_profile(30, 5, 40, 8);
+    set_ready(0, READY_EVERY, 5);
+    set_ready(1, READY_EVERY, 7);
+    set_ready(2, READY_EVERY, 9);
+    set_ready(3, READY_EVERY, 13);
+    set_ready(4, READY_RANDOM, 20);
+    set_ready(5, READY_RANDOM, 50);
+    set_ready(6, READY_BURSTS, 10);
+    set_ready(7, READY_BURSTS, 15);
+    traffic_on = 1'b1;
+    note("traffic on, tp_ready dropped");
+    wait_rows(rows_done + 3000);
+    drain();
+
+    note("long packets on port 2 with tp_ready high");
+    stream_watch[2] = 1'b1;
+    stream_before = stream_checked[2];
+    send_packet(18, 64);
+    send_idle(40);
+    send_packet(18, 48);
+    send_packet(18, 48);
+    settle();
+    wait_ports_quiet();
+    stream_watch[2] = 1'b0;
+    check(stream_checked[2] - stream_before >= 3 * (64 + 48 + 48) - 6,
+          $sformatf("only %0d streaming beats checked on port 2", stream_checked[2] - stream_before));
+    finish_checks(1'b1);
+    check_lanes_clean();
+  endtask
+
+  // Descriptor bursts, then eight-copy multicast under back-pressure
+  task automatic test_descriptors();
+    int free;
+    int occupancy;
+    longint unsigned drops [PORTS];
+    longint unsigned partials [PORTS];
+    bring_up();
+    configure_singles();
+    set_class(20, 8'h0f);
+    set_class(21, 8'h03);
+    set_class(22, 8'hf0);
+    set_class(30, 8'hff);
+    traffic_on = 1'b0;
+    set_ready_all(READY_HIGH, 0);
+
+    note("burst of one-cell packets at mask 0f");
+    for (int n = 0; n < 180; n++) begin
+      send_packet(20, 1);
+    end
+    drain();
+    check_empty();
+    note("burst of one-cell packets at mask 03");
+    for (int n = 0; n < 200; n++) begin
+      send_packet(21, 1);
+    end
+    drain();
+    check_empty();
+    note("burst of one-cell packets at mask f0");
+    for (int n = 0; n < 180; n++) begin
+      send_packet(22, 1);
+    end
+    drain();
+    check_accounting(1'b1, drops, partials);
+    check_empty();
+
+    note("buffer filled, then eight-copy packets");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 0);
+    end
+    set_ready_all(READY_LOW, 0);
+    for (int n = 0; n < 10; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send_packet(16 + p, 10);
+      end
+    end
+    for (int n = 0; n < 30; n++) begin
+      send_packet(30, 4);
+    end
+    settle();
+    read_free(free);
+    note($sformatf("FREE_COUNT %0d with every port stopped", free));
+    for (int p = 0; p < PORTS; p++) begin
+      read_occupancy(p, occupancy);
+    end
+    note("eight-copy packets under back-pressure");
+    for (int p = 0; p < PORTS; p++) begin
+      set_ready(p, p % 2 == 0 ? READY_RANDOM : READY_BURSTS, p % 2 == 0 ? 50 : 20);
+    end
+    for (int n = 0; n < 200; n++) begin
+      send_packet(30, random_range(1, 3));
+      send_idle(8);
+    end
+    settle();
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 1);
+    end
+    drain();
+    finish_checks(1'b0);
+    check_lanes_clean();
+  endtask
+
+  // Register map
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] unmapped [$];
+    byte masks [64];
+    int old_id;
+    int new_id;
+    bit switched;
+    bring_up();
+
+    note("reset values");
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS");
+    reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(ADDR_THRESHOLD + 12'(p), 32'h1, $sformatf("THRESHOLD_SHIFT[%0d]", p));
+      reg_expect(ADDR_OCCUPANCY + 12'(p), 32'h0, $sformatf("OCCUPANCY[%0d]", p));
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      reg_expect(ADDR_CLASS + 12'(tag), 32'h0, $sformatf("CLASS_TABLE[%0d]", tag));
+    end
+    for (int n = 0; n < 32; n++) begin
+      reg_expect(ADDR_COUNTER + 12'(2 * n), 32'h0, $sformatf("COUNTER_LO[%0d]", n));
+      reg_expect(ADDR_COUNTER + 12'(2 * n + 1), 32'h0, $sformatf("COUNTER_HI[%0d]", n));
+    end
+
+    note("writes and reads");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write_word(ADDR_THRESHOLD + 12'(p), 32'hfffffff8 | (p ^ 5));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(ADDR_THRESHOLD + 12'(p), (p ^ 5) & 7, $sformatf("THRESHOLD_SHIFT[%0d]", p));
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      masks[tag] = byte'(mix32(tag + 32'h77));
+      reg_write_word(ADDR_CLASS + 12'(tag), {random32() & 32'hffffff00} | 32'(masks[tag] & 8'hff));
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      reg_expect(ADDR_CLASS + 12'(tag), 32'(masks[tag] & 8'hff), $sformatf("CLASS_TABLE[%0d]", tag));
+    end
+
+    note("errors");
+    unmapped = '{12'h003, 12'h004, 12'h007, 12'h018, 12'h020, 12'h03f, 12'h080, 12'h0ff,
+                 12'h140, 12'h1ff, 12'h200, 12'h800, 12'hfff};
+    foreach (unmapped[n]) begin
+      reg_expect_error(1'b0, unmapped[n], '0, "unmapped address");
+      reg_expect_error(1'b1, unmapped[n], 32'hffffffff, "unmapped address");
+    end
+    reg_expect_error(1'b1, ADDR_ID, 32'h0, "read-only");
+    reg_expect_error(1'b1, ADDR_STATUS, 32'hffffffff, "read-only");
+    reg_expect_error(1'b1, ADDR_FREE, 32'h0, "read-only");
+    reg_expect_error(1'b1, ADDR_OCCUPANCY + 12'd3, 32'h7ff, "read-only");
+    reg_expect_error(1'b1, ADDR_COUNTER, 32'h1234, "read-only");
+    reg_expect_error(1'b1, ADDR_COUNTER + 12'd15, 32'h1234, "read-only");
+    reg_expect_error(1'b1, ADDR_COUNTER + 12'd62, 32'h1234, "read-only");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write to it");
+    reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT after a write to it");
+    reg_expect(ADDR_OCCUPANCY + 12'd3, 32'h0, "OCCUPANCY[3] after a write to it");
+    reg_expect(ADDR_COUNTER, 32'h0, "COUNTER_LO[0] after a write to it");
+    reg_expect(ADDR_COUNTER + 12'd15, 32'h0, "COUNTER_HI[7] after a write to it");
+    reg_expect(ADDR_THRESHOLD + 12'd7, 32'h2, "THRESHOLD_SHIFT[7] after the errors");
+    reg_expect(ADDR_CLASS + 12'd63, 32'(masks[63] & 8'hff), "CLASS_TABLE[63] after the errors");
+
+    note("counter high word follows the last low read");
+    reg_expect(ADDR_COUNTER + 12'd10, 32'h0, "COUNTER_LO[5]");
+    reg_expect(ADDR_COUNTER + 12'd19, 32'h0, "COUNTER_HI[9] after COUNTER_LO[5]");
+
+    note("classifier write while its tag is in use");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 1);
+    end
+    for (int tag = 0; tag < 64; tag++) begin
+      class_mask[tag] = masks[tag];
+    end
+    set_class(40, 8'h01);
+    traffic_tags.delete();
+    traffic_tags.push_back(40);
+    traffic_profile(60, 0, 100, 1);
+    set_ready_all(READY_HIGH, 0);
+    old_id = packet_count;
+    traffic_on = 1'b1;
+    wait_rows(rows_done + 600);
+    set_class(40, 8'h06);
+    new_id = packet_count;
+    wait_rows(rows_done + 600);
+    drain();
+    finish_checks(1'b1);
+    switched = 1'b0;
+    for (int id = old_id; id < packet_count; id++) begin
+      if (packet_kind[id] != KIND_PACKET || packet_tag[id] != 40) begin
+        continue;
+      end
+      checks++;
+      if (packet_got[id] == 8'h06) begin
+        switched = 1'b1;
+      end else if (packet_got[id] == 8'h01 && switched) begin
+        fail($sformatf("packet %0d took the old mask after a later packet took the new one", id));
+      end
+    end
+    check(switched, "no packet took the new mask");
+
+    note("STATUS during a long lane reset");
+    @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b0;
+    #(300.0);
+    reg_expect(ADDR_STATUS, 32'h0d, "STATUS with lane 1 in reset");
+    @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b1;
+    #(200.0);
+    reg_read(ADDR_STATUS, value);
+    check(value[3:0] === 4'hf, $sformatf("STATUS %h after lane 1 left reset", value));
+
+    note("accesses during a long core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    shadow_core_reset();
+    #(100.0);
+    reg_expect_error(1'b0, ADDR_ID, '0, "core in reset");
+    reg_expect_error(1'b1, ADDR_THRESHOLD, 32'h4, "core in reset");
+    reg_expect_error(1'b0, ADDR_FREE, '0, "core in reset");
+    reg_expect_error(1'b0, ADDR_COUNTER, '0, "core in reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_expect(ADDR_THRESHOLD, 32'h1, "THRESHOLD_SHIFT[0] after core reset");
+    for (int tag = 60; tag < 64; tag++) begin
+      reg_expect(ADDR_CLASS + 12'(tag), 32'h0, $sformatf("CLASS_TABLE[%0d] after core reset", tag));
+    end
+    reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT after core reset");
+  endtask
