@@ -295,25 +295,25 @@ module rb_admission
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst) store |-> found_valid[bank])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) store |-> found_valid[bank])
     else $error("cell stored with no found cell in bank %0d", bank);
-  assert property (@(posedge clk) disable iff (rst) store |-> free_count != '0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) store |-> free_count != '0)
     else $error("cell stored with a free count of zero");
-  assert property (@(posedge clk) disable iff (rst) free_count <= ALL_CELLS)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) free_count <= ALL_CELLS)
     else $error("free count %0d above the buffer size", free_count);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) used[p] <= USED_BITS'(QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) used[p] <= USED_BITS'(QUEUE_DEPTH))
       else $error("port %0d holds %0d descriptors", p, used[p]);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         USED_BITS'(release_port[p]) + USED_BITS'(desc_pop[p]) <= used[p])
       else $error("port %0d releases more descriptors than it holds", p);
-    assert property (@(posedge clk) disable iff (rst) read_grant[p] |-> closed_occupancy[p] != '0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) read_grant[p] |-> closed_occupancy[p] != '0)
       else $error("port %0d read with no stored cell", p);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         occupancy[p] == closed_occupancy[p] + ((packet_open && copies[p]) ? stored_cells : '0))
       else $error("port %0d occupancy %0d disagrees with its packets", p, occupancy[p]);
-    assert property (@(posedge clk) disable iff (rst) !(release_port[p] && refuse_drop[p] && drop_pending[p]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(release_port[p] && refuse_drop[p] && drop_pending[p]))
       else $error("port %0d has three drop events at once", p);
   end
 

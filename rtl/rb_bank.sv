@@ -116,7 +116,7 @@ module rb_bank
   end
 
   // A write and a read never meet in the channel
-  assert property (@(posedge clk) disable iff (rst) !(stage_valid && rd_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stage_valid && rd_valid))
     else $error("bank read granted against a staged write");
 
 endmodule

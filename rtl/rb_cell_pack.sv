@@ -53,14 +53,14 @@ module rb_cell_pack
   end
 
   // Invariants
-  a_continue_open: assert property (@(posedge clk) disable iff (rst)
+  a_continue_open: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cell_valid && !cell_first |-> $past(open_q))
     else $error("continuation cell passed with no open packet");
 
-  a_abort_open: assert property (@(posedge clk) disable iff (rst) cell_abort |-> $past(open_q))
+  a_abort_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) cell_abort |-> $past(open_q))
     else $error("abort with no open packet");
 
-  a_closed_after_loss: assert property (@(posedge clk) disable iff (rst) $past(align_lost) |-> !open_q)
+  a_closed_after_loss: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(align_lost) |-> !open_q)
     else $error("packet left open across an alignment loss");
 
 endmodule

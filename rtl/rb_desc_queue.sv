@@ -262,41 +262,41 @@ module rb_desc_queue
 
   // Invariants
   for (genvar q = 0; q < QUEUES; q++) begin : g_check
-    a_no_read_of_queued_row : assert property (@(posedge clk) disable iff (rst)
+    a_no_read_of_queued_row : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       read_enable && read_addr[6:5] == 2'(q) |-> !(pending_valid[q] && pending_row[q] == read_addr[4:0]))
       else $error("queue %0d reads row %0d while it waits in the write queue", q, read_addr[4:0]);
 
-    a_queued_row : assert property (@(posedge clk) disable iff (rst)
+    a_queued_row : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pending_valid[q] |-> pending_row[q] == 5'(push_index[q][6:2] - 5'd1))
       else $error("queue %0d write queue holds a row other than the last one", q);
 
-    a_write_queue_room : assert property (@(posedge clk) disable iff (rst)
+    a_write_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       row_done[q] |-> !pending_valid[q] || (write_go && write_pick == 2'(q)))
       else $error("queue %0d completes a row while its last one is still queued", q);
 
-    a_push_room : assert property (@(posedge clk) disable iff (rst)
+    a_push_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       push[q] |-> 8'(push_index[q] - take_index[q]) + 8'(head_valid[q]) < 8'd128)
       else $error("queue %0d pushed beyond 128 descriptors", q);
 
-    a_pop_valid : assert property (@(posedge clk) disable iff (rst)
+    a_pop_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       head_pop[q] |-> head_valid[q])
       else $error("queue %0d popped while empty", q);
 
-    a_one_source : assert property (@(posedge clk) disable iff (rst)
+    a_one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(from_tail[q] && from_buffer[q]))
       else $error("queue %0d holds its tail row in the row buffer", q);
 
-    a_copy_slot_free : assert property (@(posedge clk) disable iff (rst)
+    a_copy_slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       row_copy[q] |-> !row_valid[q][push_index[q][2]]
                    && !(return_valid && return_queue == 2'(q) && return_slot == push_index[q][2]))
       else $error("queue %0d copies a row over a buffered row", q);
 
-    a_return_slot_free : assert property (@(posedge clk) disable iff (rst)
+    a_return_slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       return_valid && return_queue == 2'(q) |-> read_busy[q] && !row_valid[q][return_slot])
       else $error("queue %0d read returns into a buffered row", q);
   end
 
-  a_no_read_during_write : assert property (@(posedge clk) disable iff (rst)
+  a_no_read_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_enable |-> !(write_enable && write_addr == read_addr))
     else $error("row %0d read and written at one edge", read_addr);
 

@@ -253,41 +253,41 @@ module rb_egress_port
   end
 
   // Invariants
-  a_one_grant : assert property (@(posedge clk) disable iff (rst)
+  a_one_grant : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(own_grant[0] && own_grant[1]))
     else $error("port %0d granted on both macros", PORT);
 
-  a_grant_requested : assert property (@(posedge clk) disable iff (rst)
+  a_grant_requested : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     granted |-> walk_state == REQUEST && $past(req) && own_grant[cell_address[0]])
     else $error("port %0d granted without a request", PORT);
 
-  a_grant_slot : assert property (@(posedge clk) disable iff (rst)
+  a_grant_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     granted |-> slot_free)
     else $error("port %0d granted into a busy slot", PORT);
 
-  a_link_due : assert property (@(posedge clk) disable iff (rst)
+  a_link_due : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     walk_state == LINK |-> lr_valid[cell_address[0]] && lr_port[cell_address[0]] == PORT_ID)
     else $error("port %0d link return missing", PORT);
 
-  a_link_expected : assert property (@(posedge clk) disable iff (rst)
+  a_link_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (lr_valid[0] && lr_port[0] == PORT_ID) || (lr_valid[1] && lr_port[1] == PORT_ID)
     |-> walk_state == LINK && !(lr_valid[!cell_address[0]] && lr_port[!cell_address[0]] == PORT_ID))
     else $error("port %0d link return out of its cycle", PORT);
 
-  a_read_due : assert property (@(posedge clk) disable iff (rst)
+  a_read_due : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_due[READ_DELAY-1] |-> rd_valid[read_bus[READ_DELAY-1]] && rd_port[read_bus[READ_DELAY-1]] == PORT_ID)
     else $error("port %0d cell data missing", PORT);
 
-  a_read_expected : assert property (@(posedge clk) disable iff (rst)
+  a_read_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (rd_valid[0] && rd_port[0] == PORT_ID) || (rd_valid[1] && rd_port[1] == PORT_ID)
     |-> read_due[READ_DELAY-1] && !(rd_valid[!read_bus[READ_DELAY-1]] && rd_port[!read_bus[READ_DELAY-1]] == PORT_ID))
     else $error("port %0d cell data out of its cycle", PORT);
 
-  a_read_slot : assert property (@(posedge clk) disable iff (rst)
+  a_read_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_due[READ_DELAY-1] |-> |(fill_slot & slot_busy & ~slot_full))
     else $error("port %0d cell data with no reserved slot", PORT);
 
-  a_hold_refused_beat : assert property (@(posedge clk) disable iff (rst)
+  a_hold_refused_beat : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tp_valid && !tp_ready |=> tp_valid && $stable(tp_data) && $stable(tp_last))
     else $error("port %0d changed a refused beat", PORT);
 

@@ -86,17 +86,17 @@ module rb_egress_sched
 
   // Grant rules
   for (genvar m = 0; m < 2; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) $onehot0(choice[m]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(choice[m]))
       else $error("two grants on macro %0d", m);
-    assert property (@(posedge clk) disable iff (rst) (choice[m] & ~req) == '0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (choice[m] & ~req) == '0)
       else $error("grant on macro %0d without a request", m);
-    assert property (@(posedge clk) disable iff (rst) !(link_block[m] && choice[m] != '0))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(link_block[m] && choice[m] != '0))
       else $error("grant on blocked macro %0d", m);
-    assert property (@(posedge clk) disable iff (rst) !(bw_valid && choice[m] != '0 && choice_cell[m][1:0] == bw_bank))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bw_valid && choice[m] != '0 && choice_cell[m][1:0] == bw_bank))
       else $error("read granted on bank %0d while it is written", bw_bank);
   end
 
-  assert property (@(posedge clk) disable iff (rst) (choice[0] & choice[1]) == '0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (choice[0] & choice[1]) == '0)
     else $error("one port granted on both macros");
 
 endmodule

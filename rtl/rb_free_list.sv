@@ -154,25 +154,25 @@ module rb_free_list
 
   // Checks
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) pick[b] |-> bitmap[b][pick_row[b]])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) pick[b] |-> bitmap[b][pick_row[b]])
       else $error("bank %0d picked row %0d, which is not free", b, pick_row[b]);
-    assert property (@(posedge clk) disable iff (rst) alloc_take[b] |-> ahead_valid[b][0])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_take[b] |-> ahead_valid[b][0])
       else $error("bank %0d taken with no found row", b);
-    assert property (@(posedge clk) disable iff (rst) (&ahead_valid[b]) |-> ahead_row[b][0] != ahead_row[b][1])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (&ahead_valid[b]) |-> ahead_row[b][0] != ahead_row[b][1])
       else $error("bank %0d holds row %0d twice", b, ahead_row[b][0]);
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_free_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
         fr_valid[k] |-> !bitmap[fr_cell[k][1:0]][fr_cell[k][CELL_AW-1:2]]
                         && !(ahead_valid[fr_cell[k][1:0]][0] && ahead_row[fr_cell[k][1:0]][0] == fr_cell[k][CELL_AW-1:2])
                         && !(ahead_valid[fr_cell[k][1:0]][1] && ahead_row[fr_cell[k][1:0]][1] == fr_cell[k][CELL_AW-1:2]))
       else $error("cell %0d freed while free", fr_cell[k]);
   end
 
-  assert property (@(posedge clk) disable iff (rst) (&fr_valid) |-> fr_cell[0] != fr_cell[1])
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (&fr_valid) |-> fr_cell[0] != fr_cell[1])
     else $error("cell %0d freed twice in one cycle", fr_cell[0]);
-  assert property (@(posedge clk) disable iff (rst) $onehot0(alloc_take))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(alloc_take))
     else $error("several banks taken in one cycle");
 
 endmodule

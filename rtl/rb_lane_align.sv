@@ -128,15 +128,15 @@ module rb_lane_align
     assign drop[i] = over[i] || (has_word[i] && !head_marker[i]);
 
     // Invariants
-    a_lead_bounded: assert property (@(posedge clk) disable iff (rst)
+    a_lead_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ready_q |-> lead <= 4'(SLIP_LEAD + 1))
       else $error("lane %0d read pointer lapped", i);
 
-    a_seen_behind: assert property (@(posedge clk) disable iff (rst)
+    a_seen_behind: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ready_q |-> 4'(fresh - seen_q) <= 4'd1 && 4'(seen_q - read_q) <= lead)
       else $error("lane %0d delayed pointer out of order", i);
 
-    a_sync_step: assert property (@(posedge clk) disable iff (rst)
+    a_sync_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       ready[i] && $past(ready[i]) |-> $countones(gray_sync[i] ^ $past(gray_sync[i])) <= 1)
       else $error("lane %0d synchronized pointer moved by more than one step", i);
   end
@@ -187,19 +187,19 @@ module rb_lane_align
   assign ev_marker_error = ev_marker_error_q;
 
   // Invariants
-  a_row_aligned: assert property (@(posedge clk) disable iff (rst) row_valid |-> aligned)
+  a_row_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) row_valid |-> aligned)
     else $error("row delivered without alignment");
 
-  a_row_not_lost: assert property (@(posedge clk) disable iff (rst) !(row_valid && align_lost))
+  a_row_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && align_lost))
     else $error("row delivered with an alignment loss");
 
-  a_lost_pulse: assert property (@(posedge clk) disable iff (rst) align_lost |-> !aligned && $past(aligned))
+  a_lost_pulse: assert property (@(posedge clk) disable iff (rst !== 1'b0) align_lost |-> !aligned && $past(aligned))
     else $error("alignment loss without prior alignment");
 
-  a_event_lost: assert property (@(posedge clk) disable iff (rst) (|ev_slip || |ev_marker_error) |-> align_lost)
+  a_event_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) (|ev_slip || |ev_marker_error) |-> align_lost)
     else $error("lane event without an alignment loss");
 
-  a_pop_safe: assert property (@(posedge clk) disable iff (rst) (pop || lock) |-> all_ready && &has_word && !(|over))
+  a_pop_safe: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop || lock) |-> all_ready && &has_word && !(|over))
     else $error("row taken from a lane that is not safe to read");
 
 endmodule

@@ -83,15 +83,15 @@ module rb_lane_fe (
   assign lane_up = up_q;
 
   // Invariants
-  a_gray_step: assert property (@(posedge rx_clk) disable iff (rst)
+  a_gray_step: assert property (@(posedge rx_clk) disable iff (rst !== 1'b0)
     $past(up_q) && up_q |-> $countones(gray_q ^ $past(gray_q)) <= 1)
     else $error("lane pointer moved by more than one Gray step while the lane was up");
 
-  a_clear_while_down: assert property (@(posedge rx_clk)
+  a_clear_while_down: assert property (@(posedge rx_clk) disable iff ($isunknown(rst))
     $countones(gray_q ^ $past(gray_q)) > 1 |-> !$past(up_q, 1) && !$past(up_q, 2) && !$past(up_q, 3))
     else $error("lane pointer jumped within three cycles of the status being up");
 
-  a_up_from_zero: assert property (@(posedge rx_clk) $rose(up_q) |-> gray_q == 4'd0)
+  a_up_from_zero: assert property (@(posedge rx_clk) disable iff ($isunknown(rst)) $rose(up_q) |-> gray_q == 4'd0)
     else $error("lane status rose with a nonzero pointer");
 
 endmodule

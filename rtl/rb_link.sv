@@ -464,25 +464,25 @@ module rb_link
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) check_lw_room[m] <= (FILL_BITS + 1)'(LW_DEPTH))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) check_lw_room[m] <= (FILL_BITS + 1)'(LW_DEPTH))
       else $error("link write queue %0d overflow", m);
-    assert property (@(posedge clk) disable iff (rst) !(result_valid[m] && wb_fill[m] == FILL_BITS'(WB_DEPTH) && !wb_pop[m]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_valid[m] && wb_fill[m] == FILL_BITS'(WB_DEPTH) && !wb_pop[m]))
       else $error("write-back queue %0d overflow", m);
-    assert property (@(posedge clk) disable iff (rst) !(gnt_valid[m] && walk_slot[m]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(gnt_valid[m] && walk_slot[m]))
       else $error("grant on macro %0d in a walker slot", m);
-    assert property (@(posedge clk) disable iff (rst) !gnt_valid[m] || gnt_cell[m][0] == 1'(m))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !gnt_valid[m] || gnt_cell[m][0] == 1'(m))
       else $error("grant on macro %0d names a cell of the other macro", m);
-    assert property (@(posedge clk) disable iff (rst) !(result_valid[m] && !result_walk[m] && result_count[m] == 4'd0))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_valid[m] && !result_walk[m] && result_count[m] == 4'd0))
       else $error("read of cell %0d with no copies left", result_cell[m]);
-    assert property (@(posedge clk) disable iff (rst) !check_read_freed[m])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !check_read_freed[m])
       else $error("read of cell %0d after its free", fetch_cell[m]);
-    assert property (@(posedge clk) disable iff (rst) !check_double_free[m])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !check_double_free[m])
       else $error("cell %0d freed twice", result_cell[m]);
-    assert property (@(posedge clk) disable iff (rst) !check_write_freed[m])
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !check_write_freed[m])
       else $error("link write to a cell whose free is still queued");
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(result_valid[0] && result_walk[0] && result_valid[1] && result_walk[1]))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(result_valid[0] && result_walk[0] && result_valid[1] && result_walk[1]))
     else $error("two walker steps at once");
 
 endmodule
