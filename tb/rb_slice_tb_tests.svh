@@ -45,7 +45,14 @@
         end
       end
       "lane_errors": begin
-        watchdog_us = 50.0;
+        watchdog_us = 70.0;
+
+        // Lane 2 trails lane 0 by exactly 4.0 word times at the same phase, the skew limit that the
+        // specification derives, and every lane runs at +100 ppm. Lane 1 trails lane 0 by 0.8 word
+        // times and lane 3 by 2.1.
+        for (int i = 0; i < LANES; i++) begin
+          lane_ppm[i] = 100.0;
+        end
         lane_skew[0] = 0;
         lane_skew[1] = 1;
         lane_skew[2] = 4;
@@ -626,19 +633,21 @@
     check_lanes_clean();
   endtask
 
-  // Lost marker, unequal marker, slip and framing errors
+  // Framing errors, a misplaced and a lost marker at the skew limit, then a slip from lane 2 drifting
   task automatic test_lane_errors();
     int long_id;
     int slip_low [LANES];
     int slip_high [LANES];
     int marker_count [LANES];
+    int zero [LANES];
+    int delivered_before;
+    longint stretch_fs;
     longint unsigned slips;
-    longint unsigned total_slips;
     bring_up();
     configure_pairs();
     traffic_profile(15, 5, 40, 6);
     traffic_on = 1'b1;
-    note("traffic on, lane 2 four words behind lane 0 at the same phase");
+    note("traffic on, lanes at +100 ppm, lane 2 trailing lane 0 by 4.0 word times at the same phase");
 
     wait_rows(1200);
     check_lanes_clean();
@@ -675,7 +684,7 @@
     wait_rows(3300);
     reg_expect(ADDR_STATUS, 32'h0f, "STATUS while hunting");
 
-    // At marker 2, lane 0 loses its marker and lane 2 falls five more words behind
+    // Marker missing on lane 0 at marker 2, inside a packet
     wait_rows(2 * MARKER_ROWS - 200);
     traffic_on = 1'b0;
     send_idle_until(2 * MARKER_ROWS - 30);
@@ -684,33 +693,61 @@
     packet_doomed[long_id] = 1'b1;
     lost_marker_row[0] = 2 * MARKER_ROWS;
     wait_lane_row(2, 2 * MARKER_ROWS - 20);
-    lane_offset[2] += 5;
     mark_unsure($realtime - 60.0, 3 * MARKER_ROWS);
-    note("marker missing on lane 0, lane 2 nine words behind");
+    note("marker missing on lane 0");
     wait (open_packet != long_id);
     traffic_on = 1'b1;
-    wait_lane_row(2, 2 * MARKER_ROWS + 1000);
-    lane_offset[2] -= 5;
-    note("lane 2 back at four words");
+    wait_rows(2 * MARKER_ROWS + 1000);
     reg_expect(ADDR_STATUS, 32'h0f, "STATUS while hunting");
 
+    // Check the counters after three marker periods at the skew limit
     wait_rows(3 * MARKER_ROWS + 300);
-    reg_expect(ADDR_STATUS, 32'h1f, "STATUS after the lane errors");
-    wait_rows(3 * MARKER_ROWS + 1500);
-    drain();
-    finish_checks(1'b1);
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS after the marker errors");
     for (int i = 0; i < LANES; i++) begin
-      slip_low[i] = 0;
-      slip_high[i] = 1000000;
-      marker_count[i] = (i == 3) ? 0 : 1;
+      zero[i] = 0;
+      marker_count[i] = (i <= 1) ? 1 : 0;
+    end
+    note("no slip expected at 4.0 word times of skew");
+    check_lane_counters(zero, zero, marker_count, marker_count);
+
+    // Slow lane 2 by 2% while aligned. Every 50 cycles it falls one more word behind, so after 500
+    // cycles it trails lane 0 by 14 word times and the other lanes' leads must have reached 7.
+    stretch_fs = longint'(LANE_NOMINAL_FS * 0.02);
+    wait_rows(3 * MARKER_ROWS + 1500);
+    mark_unsure($realtime - 60.0, 5 * MARKER_ROWS);
+    note("lane 2 clock 2% slow for 500 cycles");
+    stretch_lane(2, stretch_fs, 500);
+    note("lane 2 now 14 word times behind lane 0");
+    read_counter(counter_slips(0), slips);
+    check(slips == 1, $sformatf("lane 0 counted %0d slips while lane 2 fell 14 word times behind, expected 1",
+                                slips));
+    reg_expect(ADDR_STATUS, 32'h0f, "STATUS after lane 2 fell behind");
+
+    // Let marker 4 pass with lane 2 far behind, which must neither align nor count
+    wait_rows(4 * MARKER_ROWS + 200);
+    reg_expect(ADDR_STATUS, 32'h0f, "STATUS after marker 4 with lane 2 14 word times behind");
+
+    // Bring lane 2 back to 4.0 word times
+    note("lane 2 clock 2% fast for 500 cycles");
+    stretch_lane(2, -stretch_fs, 500);
+    note("lane 2 back at 4.0 word times behind lane 0");
+    reg_expect(ADDR_STATUS, 32'h0f, "STATUS before marker 5");
+    wait_rows(5 * MARKER_ROWS + 300);
+    reg_expect(ADDR_STATUS, 32'h1f, "STATUS after lane 2 caught up");
+    delivered_before = delivered_total;
+    wait_rows(5 * MARKER_ROWS + 1500);
+    drain();
+    check(delivered_total > delivered_before, "no packet delivered after the lanes aligned again");
+    finish_checks(1'b1);
+
+    // Lane 0 leads every other lane, so it reaches a lead of 7 first and counts the one slip. Lane 1
+    // trails it by 0.8 word times (1.5 core cycles) and may reach 7 before alignment has fallen. Lane 3
+    // trails it by 2.1 word times and lane 2 is the lane behind, so neither reaches 7 while aligned.
+    for (int i = 0; i < LANES; i++) begin
+      slip_low[i] = (i == 0) ? 1 : 0;
+      slip_high[i] = (i <= 1) ? 1 : 0;
     end
     check_lane_counters(slip_low, slip_high, marker_count, marker_count);
-    total_slips = 0;
-    for (int i = 0; i < LANES; i++) begin
-      read_counter(counter_slips(i), slips);
-      total_slips += slips;
-    end
-    check(total_slips > 0, "no slip counted with lane 2 nine words behind lane 0");
   endtask
 
   // Ready dropped at every beat position and at random, then one long packet streaming

@@ -24,6 +24,8 @@
   longint  lane_switch_cycle [LANES];
   longint  lane_period_fs [LANES];
   longint  lane_phase_fs [LANES];
+  longint  lane_stretch_fs [LANES];
+  int      lane_stretch_left [LANES];
   int      lane_skew [LANES];
   int      lane_offset [LANES];
   longint  lane_words [LANES];
@@ -94,6 +96,8 @@
       lane_ppm_next[i] = 0.0;
       lane_switch_cycle[i] = -1;
       lane_phase_fs[i] = 0;
+      lane_stretch_fs[i] = 0;
+      lane_stretch_left[i] = 0;
       lane_skew[i] = 0;
       lane_words[i] = 0;
       lane_cycles[i] = 0;
@@ -330,6 +334,7 @@
 
   // Run a lane clock and change its word on the falling edge
   task automatic run_lane(int i);
+    longint period;
     longint high;
     #(lane_phase_fs[i] * 1.0e-6);
     forever begin
@@ -337,15 +342,30 @@
         lane_ppm[i] = lane_ppm_next[i];
         lane_period_fs[i] = period_for_ppm(lane_ppm[i]);
       end
-      high = lane_period_fs[i] / 2;
+      period = lane_period_fs[i];
+      if (lane_stretch_left[i] > 0) begin
+        period += lane_stretch_fs[i];
+        lane_stretch_left[i]--;
+      end
+      high = period / 2;
       rx_clk[i] = 1'b1;
       lane_rise_time[i] = $realtime;
       lane_cycles[i]++;
       #(high * 1.0e-6);
       rx_clk[i] = 1'b0;
       lane_drive(i);
-      #((lane_period_fs[i] - high) * 1.0e-6);
+      #((period - high) * 1.0e-6);
     end
+  endtask
+
+  // Lengthen the next cycles of a lane clock by a fixed amount, or shorten them with a negative one.
+  // The lane keeps one word a cycle, so this moves it in time against the other lanes, as a lane with
+  // a slower or faster recovered clock does.
+  task automatic stretch_lane(int i, longint stretch_fs, int cycles);
+    lane_stretch_fs[i] = stretch_fs;
+    lane_stretch_left[i] = cycles;
+    wait (lane_stretch_left[i] == 0);
+    @(posedge rx_clk[i]);
   endtask
 
   // Row helpers
