@@ -11,7 +11,8 @@ in the specification.
 A run named in the last column is a run of the self-checking testbench (``workload``,
 ``lanes_ppm``, ``resets``, ``resets_together``, ``congestion``, ``lane_errors``,
 ``backpressure``, ``descriptors``, ``registers``) or a layout run. "Planned" means the run
-has not been made yet. A reference model test that is named there has been run and passes,
+has not been made yet, and "passes" is the result at the commit that last changed this
+table. A reference model test that is named there has been run and passes,
 which checks the rule but not the RTL.
 
 .. list-table::
@@ -29,9 +30,12 @@ which checks the rule but not the RTL.
        lost.
      - High
      - ``tp_ready`` drives the output register's load enable directly, within 353 ps less
-       setup and derate, and also feeds a skid register.
+       setup and derate. The port's cell store holds every beat until it is taken, so it
+       serves as the skid register: ``tp_ready`` also advances the beat select and frees the
+       slot, and no registered copy of it is used.
      - ``backpressure``, with ``tp_ready`` dropped for one cycle at every beat position and at
-       random (planned). Placed timing of the ``tp_ready`` paths (planned). Model:
+       random (passes). Placed timing of the ``tp_ready`` paths, met at placement with ideal
+       clocks in run r03 (post-tree timing planned). Unit test of the port. Model:
        ``test_backpressure_keeps_every_beat_in_order``.
    * - 2
      - A one-cell packet to ports 0 and 1 needs two descriptor writes in macro 0 in one
@@ -41,7 +45,7 @@ which checks the rule but not the RTL.
      - Four descriptors to a row, a tail register per queue that the head can read, and a
        write queue of four rows per macro. At most 0.53 row writes a cycle.
      - ``descriptors``, with bursts of one-cell packets at masks 0x0F and 0x03 and a drain
-       that ends with 1,024 free cells and no descriptor lost (planned).
+       that ends with 1,024 free cells and no descriptor lost (passes).
    * - 3
      - With three words of skew, a full check on the lane side, fed by the read pointer's
        round trip through two synchronizers (about 5.6 lane words at the 678 ps bound),
@@ -51,8 +55,9 @@ which checks the rule but not the RTL.
        lead of ``SLIP_LEAD`` = 7. The synchronized pointer lags by at most two words, so 7
        is the largest safe value, and it covers 4.0 word times of skew at any phase.
      - ``lanes_ppm``, 40,000 cycles at +100 then -100 ppm with three words of skew and the
-       lane clock phases swept, ending with no slip and no marker error. A run at 4.0 word
-       times with no slip, and one at 6 that must count a slip or stay unaligned (planned).
+       lane clock phases swept, ending with no slip and no marker error (passes).
+       ``lane_errors`` holds a lane at 4.0 word times with no slip, then drifts it 2% slow
+       while aligned until a slip is counted on the leading lane (passes).
        Model: ``test_three_words_of_skew_give_no_slip``, ``test_slip_rule_is_safe``.
    * - 4
      - One long packet on port 2 with ``tp_ready`` high. With two cells a port, each slot
@@ -62,14 +67,14 @@ which checks the rule but not the RTL.
      - Three cells a port. A slot turns over in 11 cycles, which gives 0.27 cells a cycle,
        with the request formed in the same cycle as the link return or free slot.
      - ``backpressure``, one long packet on a single port, one beat a cycle after the first
-       cell (planned). Model: ``test_single_port_streams_one_beat_a_cycle``.
+       cell (passes). Model: ``test_single_port_streams_one_beat_a_cycle``.
    * - 5
      - At 384 bits a 64-byte packet takes two cells, 1.06 cells a cycle against admission's
        one. With a write-back on every read, a link macro also needs 1.06 writes a cycle.
      - Medium
      - ``CELL_BITS`` stays 512. The read that takes a count to zero writes nothing back.
-     - Trial synthesis record with the cell count at 512 (planned). ``workload`` printing
-       ``FIGURE egress_gbps`` at 798 or more (planned). Model:
+     - Trial synthesis record with the cell count at 512 (run r01). ``workload`` printing
+       ``FIGURE egress_gbps`` at 798 or more (799.72). Model:
        ``test_sustained_rate_at_copy_factor_two`` (799.7 Gb/s).
    * - 6
      - Cell 0x010 with two copies. The first write-back waits, the second read frees the
@@ -80,8 +85,11 @@ which checks the rule but not the RTL.
      - Frees pass through the in-order write-back queue, so a cell is free only after every
        older write-back to it. Each bank keeps two cells found ahead and clears their bits
        as they are found.
-     - ``congestion``, eight-copy multicast while three banks are full, with assertions that
-       no cell is allocated twice and that free and owned cells always make 1,024 (planned).
+     - ``descriptors``, eight-copy multicast into a full buffer under back-pressure, and
+       ``congestion``, both draining to 1,024 free cells (pass). Assertions in the free list
+       and link engine that no cell is handed out or freed twice, and the unit tests of
+       admission and the link engine, which count free and owned cells every cycle. Three
+       full banks with one free are not set up from the pins.
    * - 7
      - Lane 2's Gray pointer drops from 6 to 0 on one edge while its status crosses
        separately, so the core reads stale entries. A core reset made the lane side count a
@@ -92,7 +100,7 @@ which checks the rule but not the RTL.
        status high. The lane side no longer depends on the core.
      - ``resets`` (each reset alone in mid-traffic, asserted in every cycle of a pointer
        crossing, then an access in the first cycle after) and ``resets_together`` (all at
-       minimum length from a random start), ending with no slip (planned). Model:
+       minimum length from a random start), ending with no slip (pass). Model:
        ``test_lane_reset_in_traffic``, ``test_core_reset_in_traffic``.
    * - 8
      - The tool-port outputs seem to miss 270 ps at 350 ps of clock latency.
@@ -107,7 +115,8 @@ which checks the rule but not the RTL.
      - Medium
      - The strip is set from the trial netlist, about 45 um, or the cell stores move into the
        gap between the macro rows.
-     - Density map and layout picture of the first placement (planned).
+     - Layout picture of the first placement, runs r02 and r03, with a 45 um strip that
+       placed legally at 68% overall. A density map was not recorded.
    * - 10
      - Only M6 crosses a bank macro from west to east, and each macro row needs about 1,030
        crossings (78% of its 1,312 tracks), which also carry straps and the clock trunk.
@@ -123,7 +132,7 @@ which checks the rule but not the RTL.
      - Every loss of alignment aborts the open packet, and valid rows are discarded until one
        has first set.
      - ``lane_errors``, a slip and a missing marker in mid-packet, checking that every packet
-       sent is whole (planned). Model: ``test_alignment_loss_aborts_and_waits_for_first``,
+       sent is whole (passes). Model: ``test_alignment_loss_aborts_and_waits_for_first``,
        ``test_missing_marker_counts_and_realigns``.
    * - 12
      - A port's head reads row 5 of its queue from the descriptor macro while the full tail
@@ -132,7 +141,7 @@ which checks the rule but not the RTL.
      - The head reads a row only after it has been written to the macro, and otherwise reads
        the tail register.
      - ``descriptors``, with a short queue drained while its rows wait in the write queue
-       (planned).
+       (passes), with the row-in-queue assertion in the descriptor queue.
    * - 13
      - Packet A is dropped and the walker starts returning its cells. Packet B is dropped
        before the walker finishes and its chain replaces A's, so A's remaining cells are lost
@@ -140,7 +149,8 @@ which checks the rule but not the RTL.
      - High
      - A new chain is appended to the pending one (the pending tail's next becomes the new
        head), and the walker takes link read slots from the scheduler.
-     - ``congestion``, back-to-back drops ending with 1,024 free cells (planned). Model:
+     - ``congestion``, back-to-back drops ending with 1,024 free cells (passes), and the link
+       engine's unit test with chains appended while the walker runs. Model:
        ``test_dropped_chains_are_appended``, ``test_drop_mid_packet_returns_all_cells``.
    * - 14
      - The buffer is full and one cell is freed. One cycle later the free count says 1, but
@@ -148,7 +158,8 @@ which checks the rule but not the RTL.
        address to take.
      - High
      - Admission judges a full buffer by "no found cell ready", for first and later cells.
-     - ``congestion``, with a first cell arriving in each cycle after a free (planned).
+     - The admission unit test, with 24 arrivals at offsets of -2 to +19 cycles around a free
+       in a full buffer (passes). ``congestion`` fills and drains the buffer (passes).
        Model: ``test_free_then_arrive_is_refused``.
    * - 15
      - Trial synthesis gives a count nearest the requirements' estimate at 384 bits, and the
@@ -157,4 +168,4 @@ which checks the rule but not the RTL.
      - Medium
      - ``CELL_BITS`` stays 512. The sizing rule does not pick a width on instance count
        alone.
-     - Trial synthesis record (planned).
+     - Trial synthesis record, run r01 (114,849 cells at 512 bits).

@@ -19,6 +19,7 @@ sdc = ["constraints/rb_slice_shift.sdc"]
 # Macros
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"

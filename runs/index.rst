@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last, with a record of its own.
+Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty. Before the clock tree the clocks are ideal, so hold is not yet
+judged, and nothing has been routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`r01_trial_synthesis`
+     - b31840d
+     - synthesis
+     - +2 (synthesis estimate)
+     - not reported
+     - not judged
+     - no route
+     - no route
+     - 114,849 cells, 17,389 um2 of cells
+   * - :doc:`r02_first_placement`
+     - e71f11b
+     - detailed placement
+     - -153.6
+     - -33,740
+     - not judged
+     - no route
+     - no route
+     - die 310.50 x 223.02 um, 68.1% placed
+   * - :doc:`r03_placement_repair`
+     - a293496
+     - detailed placement
+     - +12.1
+     - 0
+     - not judged
+     - no route
+     - no route
+     - die 310.50 x 223.02 um, 68% placed, 138,402 instances
+
+.. image:: placed.png
+   :alt: Placed layout of run r03, banks in two rows of four on the east side
