@@ -46,5 +46,15 @@ judged, and nothing has been routed.
      - no route
      - die 310.50 x 223.02 um, 68% placed, 138,402 instances
 
+   * - :doc:`r04_function_checks`
+     - dfdab1f
+     - function and crossing checks
+     - not timed
+     - not timed
+     - not judged
+     - no route
+     - no route
+     - bench, mutants and crossings pass
+
 .. image:: placed.png
    :alt: Placed layout of run r03, banks in two rows of four on the east side
