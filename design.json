@@ -110,7 +110,8 @@
       "+test=lane_errors +seed=7",
       "+test=backpressure +seed=8",
       "+test=descriptors +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=fill +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

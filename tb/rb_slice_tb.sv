@@ -278,6 +278,7 @@ module rb_slice_tb;
       "backpressure":    test_backpressure();
       "descriptors":     test_descriptors();
       "registers":       test_registers();
+      "fill":            test_fill();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

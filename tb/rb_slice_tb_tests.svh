@@ -2,6 +2,10 @@
 
   real window_us = 12.0;
 
+  // Rows that a lane reset keeps from the ports
+  int hold_first_row [LANES];
+  int hold_end_row [LANES];
+
   // Set lane clocks, skews and the watchdog for each run
   function automatic void lane_defaults();
     real period;
@@ -63,6 +67,9 @@
         lane_phase_fs[3] = longint'(period * 0.6);
       end
       "registers": begin
+        watchdog_us = 60.0;
+      end
+      "fill": begin
         watchdog_us = 60.0;
       end
       default: begin
@@ -330,16 +337,20 @@
       reg_reset_during_write(k);
     end
 
-    // Lane resets swept over the core clock phase
+    // Lane resets, one held and three swept over the core clock phase
     for (int i = 0; i < LANES; i++) begin
       target = (i + 2) * MARKER_ROWS;
       wait_rows(target - 700);
       note($sformatf("lane %0d resets", i));
       mark_unsure($realtime - 60.0, target);
+      hold_first_row[i] = lane_row[i] + 12;
+      hold_end_row[i] = target;
+      lane_reset_held(i);
       for (int n = 0; n < 3; n++) begin
         lane_reset_at_phase(i, i + 4 * n);
         repeat (40) @(posedge rx_clk[i]);
       end
+      check(lane_row[i] < target - 100, $sformatf("bench: lane %0d resets ran up to row %0d", i, lane_row[i]));
       wait_rows(target + 300);
       reg_expect(ADDR_STATUS, 32'h1f, $sformatf("STATUS after lane %0d resets", i));
     end
@@ -348,6 +359,38 @@
     drain();
     finish_checks(1'b1);
     check_lanes_clean();
+    check_hold_windows();
+  endtask
+
+  // Hold a lane in reset and read STATUS while it is held
+  task automatic lane_reset_held(input int i);
+    bit [31:0] status;
+    bit [31:0] expected;
+    expected = 32'h0f & ~(32'h1 << i);
+    @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b0;
+    #(30.0);
+    reg_read(ADDR_STATUS, status);
+    check(status === expected, $sformatf("STATUS %h with lane %0d held in reset, expected %h", status, i, expected));
+    @(negedge rx_clk[i]);
+    rx_rst_n[i] = 1'b1;
+    note($sformatf("lane %0d held in reset up to row %0d, STATUS %h", i, lane_row[i], status));
+  endtask
+
+  // No packet sent after a lane reset and before the next marker may reach a port
+  task automatic check_hold_windows();
+    for (int i = 0; i < LANES; i++) begin
+      for (int id = 1; id < packet_count; id++) begin
+        if (packet_first_row[id] < hold_first_row[i] || packet_last_row[id] >= hold_end_row[i]) begin
+          continue;
+        end
+        checks++;
+        if (packet_got[id] != 0) begin
+          fail($sformatf("packet %0d (rows %0d to %0d) reached ports %02h although lane %0d was reset from row %0d",
+                         id, packet_first_row[id], packet_last_row[id], packet_got[id], i, hold_first_row[i]));
+        end
+      end
+    end
   endtask
 
   // Step away from every clock's rising edge
@@ -630,6 +673,196 @@
     check(drops[5] > 0 && partials[5] == 0, "port 5 counted no drops past its threshold");
     check(drops[6] == 1 && drops[7] == 1, $sformatf("ports 6 and 7 counted %0d and %0d drops, expected 1 each",
                                                     drops[6], drops[7]));
+    check_lanes_clean();
+  endtask
+
+  // Poll FREE_COUNT until it reads a value
+  task automatic wait_free(input int expected, input string when, output int free);
+    for (int n = 0; n < 20; n++) begin
+      read_free(free);
+      if (free == expected) begin
+        break;
+      end
+      #(50.0);
+    end
+    check(free == expected, $sformatf("FREE_COUNT %0d %s, expected %0d", free, when, expected));
+  endtask
+
+  // Fill the buffer to its last cell with every port stopped, then empty it.
+  // A stopped port still reads three cells into its slots once a packet has been queued to it,
+  // and those cells are freed when no other port needs them, so the free count is taken with
+  // 3 cells a port already read. Ports 0 to 6 take three 41-cell packets each, and port 7
+  // then finds 184 cells. A 185-cell packet must run out and be dropped whole, and a 184-cell
+  // one must fit. Port 2 is then emptied alone and refilled with a packet that takes every free
+  // cell again, this time from frees spread unevenly over the banks.
+  task automatic fill_buffer(input string when);
+    int first_id;
+    int over_id;
+    int refused_id;
+    int free;
+    int occupancy;
+    int total;
+    byte expected;
+    longint unsigned drops [PORTS];
+    longint unsigned partials [PORTS];
+    note($sformatf("buffer filled %s", when));
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 0);
+    end
+    set_ready_all(READY_LOW, 0);
+    first_id = packet_count;
+
+    // Take 861 cells on ports 0 to 6
+    for (int p = 0; p < PORTS - 1; p++) begin
+      for (int n = 0; n < 3; n++) begin
+        send_packet(16 + p, 41);
+      end
+    end
+    settle();
+    wait_free(BUFFER_CELLS - 861 + 3 * (PORTS - 1), "after 861 cells", free);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      read_occupancy(p, occupancy);
+      check(occupancy == 120, $sformatf("OCCUPANCY[%0d] %0d after 123 cells with 3 read, expected 120", p,
+                                        occupancy));
+    end
+
+    // Run out at the last cell of a packet, which must be dropped whole
+    over_id = packet_count;
+    send_packet(23, free + 1);
+    settle();
+    wait_free(184, "after a packet ran out of cells", free);
+    read_occupancy(7, occupancy);
+    check(occupancy == 0, $sformatf("OCCUPANCY[7] %0d after its packet ran out of cells", occupancy));
+
+    // Take every cell left
+    send_packet(23, free);
+    settle();
+    wait_free(3, "with every cell taken and 3 read by port 7", free);
+    total = free;
+    for (int p = 0; p < PORTS; p++) begin
+      read_occupancy(p, occupancy);
+      total += occupancy;
+    end
+    check(total == BUFFER_CELLS, $sformatf("FREE_COUNT + OCCUPANCY is %0d with every cell taken", total));
+    refused_id = packet_count;
+    send_packet(16, 1);
+    settle();
+    wait_free(3, "after a packet into the full buffer", free);
+
+    // Empty port 2 alone and refill its cells
+    note("port 2 emptied and refilled");
+    set_ready(2, READY_HIGH, 0);
+    repeat (20) @(negedge core_clk);
+    wait (port_quiet[2] >= 300);
+    set_ready(2, READY_LOW, 0);
+    wait_free(123, "after port 2 emptied", free);
+    send_packet(18, free);
+    settle();
+    wait_free(3, "after port 2 refilled", free);
+
+    // Release every port and check what each one got
+    set_ready_all(READY_HIGH, 0);
+    wait_ports_quiet();
+    total = 0;
+    for (int id = first_id; id < packet_count; id++) begin
+      expected = (id == over_id || id == refused_id) ? 8'h00 : packet_mask_old[id];
+      checks++;
+      if (packet_got[id] != expected) begin
+        fail($sformatf("packet %0d (%0d cells, tag %0d) reached ports %02h, expected %02h", id, packet_cells[id],
+                       packet_tag[id], packet_got[id], expected));
+      end
+      if (packet_got[id] != 0) begin
+        total += packet_cells[id];
+      end
+    end
+    check(total == 861 + 184 + 123, $sformatf("%0d cells delivered, expected %0d", total, 861 + 184 + 123));
+    check_accounting(1'b0, drops, partials);
+    check_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      check(partials[p] == 0 && drops[p] == ((p == 0 || p == 7) ? 1 : 0),
+            $sformatf("port %0d counted %0d drops and %0d partial drops", p, drops[p], partials[p]));
+      set_threshold(p, 1);
+    end
+  endtask
+
+  // Fill the buffer with one-cell packets to the ports in turn, so that the writer's turn over the
+  // banks puts all of port p's cells in one bank, shared only with port p+4. Emptying ports 1 and 5
+  // then leaves free cells in a single bank, and one packet must take them all from that bank.
+  task automatic fill_one_bank();
+    int first_id;
+    int free;
+    int occupancy;
+    note("buffer filled with one-cell packets, then refilled from one bank");
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 0);
+    end
+    set_ready_all(READY_LOW, 0);
+    first_id = packet_count;
+    for (int n = 0; n < 96; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send_packet(16 + p, 1);
+      end
+    end
+    settle();
+    wait_free(BUFFER_CELLS - 768 + 3 * PORTS, "after 768 one-cell packets", free);
+    send_packet(16, free);
+    settle();
+    wait_free(0, "after the buffer was filled with one-cell packets", free);
+
+    // Empty ports 1 and 5 and refill from their bank
+    set_ready(1, READY_HIGH, 0);
+    set_ready(5, READY_HIGH, 0);
+    repeat (20) @(negedge core_clk);
+    wait (port_quiet[1] >= 300 && port_quiet[5] >= 300);
+    set_ready(1, READY_LOW, 0);
+    set_ready(5, READY_LOW, 0);
+    wait_free(2 * 93, "after ports 1 and 5 emptied", free);
+    send_packet(17, free);
+    settle();
+    wait_free(3, "after port 1 refilled from one bank", free);
+    read_occupancy(1, occupancy);
+    check(occupancy == 2 * 93 - 3, $sformatf("OCCUPANCY[1] %0d after its refill, expected %0d", occupancy, 2 * 93 - 3));
+
+    set_ready_all(READY_HIGH, 0);
+    wait_ports_quiet();
+    for (int id = first_id; id < packet_count; id++) begin
+      checks++;
+      if (packet_got[id] != packet_mask_old[id]) begin
+        fail($sformatf("packet %0d (%0d cells, tag %0d) reached ports %02h, expected %02h", id, packet_cells[id],
+                       packet_tag[id], packet_got[id], packet_mask_old[id]));
+      end
+    end
+    check_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      set_threshold(p, 1);
+    end
+  endtask
+
+  // The buffer filled exactly after power-up and after a core reset in mid-traffic
+  task automatic test_fill();
+    int epoch;
+    bring_up();
+    configure_singles();
+    traffic_on = 1'b0;
+    fill_buffer("after power-up");
+
+    note("traffic on, core reset");
+    configure_pairs();
+    traffic_profile(10, 5, 40, 8);
+    set_ready_all(READY_RANDOM, 30);
+    traffic_on = 1'b1;
+    epoch = next_marker_after(rows_done + 900);
+    wait_rows(epoch - 600);
+    next_epoch_row = epoch;
+    core_reset_pulse(64);
+    traffic_on = 1'b0;
+    send_idle_until(epoch + 20);
+    wait_rows(epoch + 100);
+    wait_aligned(1000.0);
+    reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT after core reset");
+    configure_singles();
+    fill_buffer("after a core reset in mid-traffic");
+    fill_one_bank();
     check_lanes_clean();
   endtask
 
