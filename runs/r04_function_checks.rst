@@ -55,6 +55,22 @@ Both bars were met. Seven mutants survived, and each needs a better test:
    * - 110
      - the writer's round-robin bank order changed
 
+Each survivor was then tried on a mutated copy of the RTL, built without assertions, against
+the strengthened bench. The ``resets`` run now checks each lane's STATUS bit while that lane
+is held in reset, which catches 18. The new ``fill`` run fills the buffer exactly from
+power-up and after a core reset, and refills it unevenly and from a single bank, which
+catches 27, 103 and 110 (wrong free counts and wrong cell data). Three survive with a reason:
+
+- 24 gates a head-ready term that no traffic reaches: a completed row within one row of the
+  head is copied from the tail, and any other row is fetched in at most about 10 cycles while
+  the head needs at least 12 to cross a row. A probe in a copy of the queue never fired.
+- 20 writes the counter memory half a cycle early with the same address and data. Only a
+  read of that row at the edge of its write could show it, and the counter engine never
+  issues one. It is a timing change, for the layout's timing checks.
+- 109 reloads a bank's read register every cycle. The ports take read data at a fixed
+  latency from their grant, and the return bus gives the other bank priority, so the data
+  sampled in every cycle is unchanged.
+
 Structure
 ---------
 
