@@ -1,3 +1,162 @@
 # rb_slice clock tree
 
-error "clock: the clock tree stage is not written yet"
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+# Read the slow and fast corners
+# The macros have a typical view only, which serves both corners under the SDC's macro derate.
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db [file join $build_dir placed.odb]
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Report slack, latency and skew at both corners
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts "clock: $stage, $corner corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+  }
+  report_tns -max
+  report_tns -min
+}
+
+# Take the macros' clock pins off the clock
+# The tree builder would give them a macro tree of their own, clocked well before the registers. They
+# are hung on the register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macro_pins] macro clock pins taken off the clock"
+
+# Build the trees
+# The builder buffers the long run from the core clock pin at the southwest corner as it builds,
+# and bounds skew so that it spends none on data paths.
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# Find the leaf nets of the core clock
+# Only buffers and inverters are followed, so no macro lands behind a clock gate.
+set core_port_net [[$block findBTerm core_clk] getNet]
+set leaf_nets {}
+set pending [list $core_port_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[string match SDF* $master_name] || [string match DFF* $master_name]} {
+      set is_leaf 1
+    }
+  }
+  if {$is_leaf && $net ne $core_port_net} {
+    lappend leaf_nets $net
+  }
+}
+puts "clock: core_clk has [llength $leaf_nets] leaf nets"
+
+# Hang each macro clock pin on the register tree
+# A macro clock pin loads as much as 40 register clock pins, so each gets a buffer of its own beside it,
+# fed from the net above the nearest leaf buffer. The macro then sits at the leaves' depth.
+set leaf_drivers {}
+foreach net $leaf_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set input_net [[[$iterm getInst] findITerm A] getNet]
+      lappend leaf_drivers [list $input_net $x $y]
+    }
+  }
+}
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set count 0
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach driver $leaf_drivers {
+    lassign $driver net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$count"]
+  set buffer_net [odb::dbNet_create $block "macro_clock_net_$count"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr count
+  puts [format "clock: %s/%s on %s through %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [$buffer getName]]
+}
+detailed_placement
+
+estimate_parasitics -placement
+report_corners "after the tree"
+
+# Time with the built tree
+# The port budgets count from the mean clock arrival, which the SDC reads from the tree once
+# ::clock_tree_built is set. The builder's own repair after the tree is left out for this.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Repair setup, then hold
+# The macros' Liberty asks 50 ps of hold on every input, which hold repair pads along with the scan paths.
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_corners "after repair"
+report_design_area
+puts "clock: [llength [$block getInsts]] instances"
+
+# Save the clocked design
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
+puts "clock: wrote $build_dir/cts.odb"
+
+# Report insertion delay and skew without the derates
+# The OCV derates are charged on the paths, not on the tree's limits.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach corner {slow fast} {
+  puts "clock: insertion and skew at the $corner corner without derates"
+  report_clock_latency -corner $corner
+}

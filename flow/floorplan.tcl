@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+# The height is a whole number of 8-row steps (2.16 um, a multiple of the 48 nm M4 pitch), so that the
+# pins of the banks flush with the north edge land on M4 tracks.
+set height_step [expr {8 * $row_height}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
 set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -61,7 +61,8 @@ set file_x [expr {$banks_west - $regfile_gap}]
 set top_y $core_ury
 foreach {master_name pattern} $regfiles_north {
   lassign [macro_size $master_name] width height
-  set top_y [expr {$top_y - $height}]
+  # Snap down to the M4 pitch, on which the register file pins lie.
+  set top_y [expr {floor(($top_y - $height) / 0.048 + 1e-6) * 0.048}]
   place_fixed [find_macro $master_name $pattern] [expr {$file_x - $width}] $top_y R0
 }
 set bottom_y $core_lly

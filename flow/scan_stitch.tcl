@@ -1,6 +1,229 @@
 # rb_slice scan chain stitching
 
-# Chains are stitched by location after the first global placement: 0 to 15 on core_clk, 16 to 19 on
-# rx_clk0 to rx_clk3 and 20 on reg_clk. That step is not written yet, so every SI pin is still open and
-# scan_out is still tied low.
-puts "scan: chains are not stitched yet"
+set block [ord::get_db_block]
+
+# Trace a clock net back to its port
+# Buffers, inverters and clock gates are passed. The result is the port and the number of inversions,
+# or nothing where logic drives the clock. It is kept per net, as a clock net holds thousands of pins.
+proc clock_source {net} {
+  global clock_source_of
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set key [$net getName]
+  if {![info exists clock_source_of($key)]} {
+    set clock_source_of($key) [trace_clock $net]
+  }
+  return $clock_source_of($key)
+}
+
+proc trace_clock {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set input [$inst findITerm A]
+      if {[string match *INV* $master_name]} {
+        incr inversions
+      }
+    } else {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# Index a point along a Hilbert curve
+# Flops close on the curve are close on the die, so a run of the sorted list is a compact patch.
+proc hilbert_index {order x y} {
+  set side [expr {1 << $order}]
+  set index 0
+  for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    set index [expr {$index + $step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Chains and their clocks
+set chain_clocks {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend chain_clocks core_clk
+}
+lappend chain_clocks rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
+
+# Sort the scan flops of each clock along the curve
+# The curve starts at the southwest corner, beside the scan ports.
+set die [$block getDieArea]
+set curve_order 9
+set curve_cell [expr {double(max([$die dx], [$die dy])) / (1 << $curve_order)}]
+set flops [dict create]
+set faults {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {$source eq {}} {
+    lappend faults "[$inst getName] has no clock port behind its CLK pin"
+    continue
+  }
+  lassign $source clock inversions
+  if {$inversions % 2} {
+    lappend faults "[$inst getName] is clocked on the falling edge of $clock"
+  }
+  if {$clock ni $chain_clocks} {
+    lappend faults "[$inst getName] is clocked by $clock, which has no chain"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {min(int($x / $curve_cell), (1 << $curve_order) - 1)}]
+  set y [expr {min(int($y / $curve_cell), (1 << $curve_order) - 1)}]
+  dict lappend flops $clock [list [hilbert_index $curve_order $x $y] $inst]
+}
+
+# Stop on a flop that no chain can take
+# Falling-edge flops would have to lead their chain, and none is expected, so they stop the stitch too.
+if {[llength $faults] > 0} {
+  foreach fault [lrange $faults 0 19] {
+    puts "scan: $fault"
+  }
+  error "scan: [llength $faults] flops cannot be stitched"
+}
+
+# Cut each clock's list into its chains
+# The core clock's flops are split into 16 runs whose lengths differ by one at most.
+set chains {}
+foreach clock [lsort -unique $chain_clocks] {
+  set sorted {}
+  foreach entry [lsort -integer -index 0 [dict get $flops $clock]] {
+    lappend sorted [lindex $entry 1]
+  }
+  set count [llength [lsearch -all -exact $chain_clocks $clock]]
+  set first 0
+  for {set part 0} {$part < $count} {incr part} {
+    set last [expr {($part + 1) * [llength $sorted] / $count - 1}]
+    dict lappend chains $clock [lrange $sorted $first $last]
+    set first [expr {$last + 1}]
+  }
+}
+
+# Keep synchronizer first stages off the chain ends
+# scan_out would otherwise carry a stage that can go metastable. The last flop that is no first stage
+# moves to the end instead.
+proc end_on_plain_stage {members} {
+  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+    set name [[lindex $members $position] getName]
+    if {![string match *sync_q1* $name] && ![string match *reset_q1* $name]} {
+      set flop [lindex $members $position]
+      return [concat [lreplace $members $position $position] [list $flop]]
+    }
+  }
+  error "scan: a chain holds only synchronizer first stages"
+}
+
+# Find a port's net, making one if the port has none
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Find a flop's QN net, making one if QN is open
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Wire each chain from scan_in through SI and QN to scan_out
+# scan_out is driven low by a buffer from a tie cell in the netlist. That buffer stays as the port's
+# driver and takes the last flop's QN in place of the tie.
+set chain_file [open [file join $build_dir chains.txt] w]
+set lengths {}
+set used [dict create]
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  dict incr used $clock
+  set part [expr {[dict get $used $clock] - 1}]
+  set members [end_on_plain_stage [lindex [dict get $chains $clock] $part]]
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  set position 0
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $block $inst]
+    puts $chain_file "$chain $position [$inst getName]"
+    incr position
+  }
+
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  set port_driver {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_driver [$iterm getInst]
+    }
+  }
+  if {$port_driver eq {} || ![string match BUF* [[$port_driver getMaster] getName]]} {
+    error "scan: scan_out\[$chain\] is not driven by the buffer from the tie cell"
+  }
+  set buffer_input [$port_driver findITerm A]
+  set tie_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  lappend lengths [llength $members]
+  puts [format "scan: chain %2d on %-8s %5d flops, last %s" $chain $clock [llength $members] \
+    [[lindex $members end] getName]]
+}
+close $chain_file
+
+# Report the chains
+set total 0
+foreach length $lengths {
+  incr total $length
+}
+puts "scan: $total flops on [llength $lengths] chains, order in [file join $build_dir chains.txt]"

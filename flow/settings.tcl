@@ -81,3 +81,26 @@ set place_density 0.65
 
 # Placement timing repair
 set setup_margin_place 10
+
+# Clock tree
+# Clock wires are estimated with M5's resistance, as the platform's average for clocks is over twice it.
+# SLVT buffers took the core clock's insertion at the slow corner from about 365 ps to 290 ps, for under
+# 1% of the cells.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set cts_max_skew 40
+set macro_clock_pins {clk rclk wclk}
+
+# Timing repair after the tree
+set setup_margin_cts 10
+set hold_margin_cts 10
+
+# Global route
+# Pairs of layer and share of its capacity held back.
+set global_route_adjustments {}
+
+# Timing repair on global routes
+set setup_margin_route 5
+set hold_margin_route 5
