@@ -25,7 +25,8 @@ link_design $top
 # Constrain
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort high
+# Synthesize, keeping the inner stages as hints for the equivalence check
+synthesize -effort high -stages $out_dir/stages
 
 # Write netlist and reports
 write_netlist -flat $out_dir/synth.v

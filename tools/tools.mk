@@ -9,3 +9,9 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # The router takes OpenROAD's command line; -exit ends the session after the script.
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log
+
+# Equivalence
+# The job template and the netlist copy are in tools/. The check reads the stages that synthesis
+# writes beside its netlist.
+EQUIV_WALL ?= 1800
+EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
