@@ -53,13 +53,18 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_NETLIST := $(BUILD_DIR)/synth.v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 PLACED_DEF := $(BUILD_DIR)/placed.def
+PLACED_NETLIST := $(BUILD_DIR)/placed.v
+CTS_DB := $(BUILD_DIR)/cts.odb
+ROUTED_DB := $(BUILD_DIR)/route.odb
+ROUTED_NETLIST := $(BUILD_DIR)/route.v
+EQUIV_DIR := $(BUILD_DIR)/equiv
 
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR RTL_FILES CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export SYNTH_DIR := $(BUILD_DIR)
 export SDC_FILE := $(SDC_FLOW)
 export SYNTH_NETLIST
 
-.PHONY: synth floorplan place early check-floorplan picture clean
+.PHONY: synth floorplan place early check-floorplan equiv picture clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -73,7 +78,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@test -s $@
 
 # Floorplan, scan flops, taps and power grid
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/clock.tcl flow/route.tcl flow/eco.tcl,$(wildcard flow/*.tcl))
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(PNR_RUN) $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 	@test -s $@
@@ -92,12 +97,53 @@ picture:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
+# Equivalence of the last netlist of the flow, the routed one, to the RTL
+equiv: $(ROUTED_DB)
+	$(EQUIV_RUN) $(ROUTED_NETLIST) $(EQUIV_DIR)
+
 # Floorplan and scan targets
-# The chains are not stitched yet, so the scan item passes only under --allow-unstitched.
-CHECK_FLOORPLAN_ARGS ?= --allow-unstitched
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
 	  $(CHECK_FLOORPLAN_ARGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Small picture for the documents
+# The placed picture is scaled down with ImageMagick's convert; runs/placed.png is made this way.
+picture-small: $(BUILD_DIR)/placed.png
+	convert $< -resize 600x $(BUILD_DIR)/placed_small.png
+
+# Clock tree, hold repair and routing
+
+.PHONY: cts route
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+
+$(CTS_DB): $(PLACED_DEF) flow/clock.tcl flow/settings.tcl $(SDC_FILES)
+	$(PNR_RUN) $(BUILD_DIR)/cts.log flow/clock.tcl
+	@test -s $@
+
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
+	$(PNR_RUN) $(BUILD_DIR)/route.log flow/route.tcl
+	@test -s $@
+
+# Tests
+.PHONY: model-test unit function check-place ci
+model-test:
+	python3 -m pytest -q model
+
+unit:
+	scripts/unit_tests.sh
+
+# Lock, design, bench and mutants of the sign-off command
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/function
+
+check-place: $(PLACED_DEF)
+	python3 scripts/check_place.py --floorplan-log $(BUILD_DIR)/floorplan.log --place-log $(BUILD_DIR)/place.log
+
+# Everything that CI runs
+ci: model-test unit function route check-place check-floorplan early equiv
+	@echo "ci: all checks passed"

@@ -4,10 +4,14 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def [file join $::env(BUILD_DIR) placed.def]
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def [file join $::env(BUILD_DIR) $stage.def]
 
 # Save the picture
-set picture [file normalize [file join $::env(BUILD_DIR) placed.png]]
+set picture [file normalize [file join $::env(BUILD_DIR) $stage.png]]
 file delete $picture
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 if {![file exists $picture]} {

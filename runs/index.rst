@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something is listed here, newest last, with a record of its own.
 Slack is setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty. Before the clock tree the clocks are ideal, so hold is not yet
-judged, and nothing has been routed.
+specification's uncertainty. Before the clock tree the clocks are ideal, so hold is not
+judged there.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,16 @@ judged, and nothing has been routed.
      - no route
      - no route
      - bench, mutants and crossings pass
+
+   * - :doc:`r05_first_route`
+     - see record
+     - detailed route, extracted
+     - +10.8
+     - 0
+     - +11.8 SS, +6.6 FF
+     - 0
+     - 0
+     - die 309.80 x 222.48 um, 69.5%, 144,592 instances
 
 .. image:: placed.png
    :alt: Placed layout of run r03, banks in two rows of four on the east side

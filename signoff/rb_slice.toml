@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/route.def"
 
 # Modes
 [[mode]]
@@ -124,3 +124,9 @@ reason = "register read data and error flag, held from before the acknowledge ri
 scheme = "synchroniser"
 from = ["core_ready*"]
 reason = "core reset status into the register clock"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus is 32 bits wide, and no writable register field is wider than 8 bits"
