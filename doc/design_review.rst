@@ -109,7 +109,8 @@ which checks the rule but not the RTL.
        not charged. What stands: port registers within 30 ps of the mean, and LVT or SLVT
        output flops, because an RVT scan flop takes about 120 ps of the 388 ps.
      - Post-tree timing of every ``tp_`` output and a report of port register arrivals
-       against the mean, at both corners (planned).
+       against the mean, at both corners (planned). Routed setup at SS, run r05, meets with
+       the ``tp_`` outputs timed from the mean arrival.
    * - 9
      - The east strip at 25 um is 89% dense with two cells a port, and more with three.
      - Medium
@@ -123,7 +124,9 @@ which checks the rule but not the RTL.
      - Medium
      - The eastern banks' write data and address go through the gap between the rows, M6
        straps are sparse above the macros, and M6 use is recorded.
-     - Congestion map and M6 use over each macro from the first global route (planned).
+     - M6 use over each bank macro from the first global and detailed route, run r05: 40% to
+       70% of the tracks (bank 2's west macro the highest), routed with no overflow and no
+       router violation. A congestion map was not recorded.
    * - 11
      - Lane 1 slips in the middle of a packet. The lanes re-align and the next valid rows,
        the tail of some other packet, are joined to the open packet, which is then sent as
