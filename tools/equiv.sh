@@ -26,7 +26,7 @@ work=$(realpath "$work")
 echo "equiv: working in $work"
 
 # Write the reference
-# scan_out is tied low in the RTL but will carry the chains, so it is left out of both designs.
+# scan_out is tied low in the RTL but carries the chains in the netlist, so it is left out of both.
 echo "equiv: reference from $(wc -w <<< "$RTL_FILES") RTL files"
 library_options=()
 for lib in $CELL_LIBS $MACRO_LIBS; do
@@ -36,12 +36,9 @@ gatesyn ref --top "$DESIGN" "${library_options[@]}" --remove-port scan_out --thr
   --findings "$work/findings.txt" -o "$work/inputs/ref.v" $RTL_FILES > "$work/reference.log" 2>&1 \
   || { cat "$work/reference.log"; echo "equiv: FAIL, the reference could not be written"; exit 1; }
 
-# Copy the netlist
-# The scan pins stay open until the chains are stitched, and an open input is refused, so SI is
-# tied low in the copy where nothing drives it. scan_en is held at 0, which leaves SI unread.
+# Copy the netlist without scan_out
 echo "equiv: netlist $netlist"
-python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out --tie-low 'SDFH*:SI' \
-  "$netlist" "$work/inputs/netlist.v"
+python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out "$netlist" "$work/inputs/netlist.v"
 
 # Link the synthesis stages as hints
 cp -al "$(realpath "$stages")" "$work/inputs/stages" 2>/dev/null || cp -a "$(realpath "$stages")" "$work/inputs/stages"

@@ -2,7 +2,6 @@
 # Netlist copy for the equivalence check
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -24,30 +23,10 @@ def remove_output(header, body, port):
     return ",\n    ".join(ports), body
 
 
-# Tie a pin low on every instance of a cell that leaves it open
-def tie_low(body, cell_pattern, pin):
-    instance = re.compile(r"^(\s*)(\S+)(\s+(?:\\\S+|\w+)\s*\()(.*?)\);", re.S | re.M)
-    connection = re.compile(r"\." + re.escape(pin) + r"\s*\(")
-    counts = {"cells": 0, "tied": 0}
-
-    def tie(match):
-        if not fnmatch.fnmatchcase(match.group(2), cell_pattern):
-            return match.group(0)
-        counts["cells"] += 1
-        if connection.search(match.group(4)):
-            return match.group(0)
-        counts["tied"] += 1
-        return f"{match.group(1)}{match.group(2)}{match.group(3)}{match.group(4)},\n    .{pin}(1'b0));"
-
-    body = instance.sub(tie, body)
-    return body, counts["cells"], counts["tied"]
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
-    parser.add_argument("--tie-low", action="append", default=[], metavar="CELL:PIN")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -66,15 +45,6 @@ def main():
     for port in args.remove_output:
         port_list, body = remove_output(port_list, body, port)
         print(f"equiv_netlist: output {port} removed")
-
-    # Tie the open pins
-    # An open input is refused by the check. Only pins that the netlist leaves unconnected are tied.
-    for item in args.tie_low:
-        cell_pattern, pin = item.split(":")
-        body, cells, tied = tie_low(body, cell_pattern, pin)
-        if cells == 0:
-            sys.exit(f"equiv_netlist: no instance of {cell_pattern}")
-        print(f"equiv_netlist: {tied} of {cells} {cell_pattern} instances had {pin} open, tied low")
 
     with open(args.output, "w") as target:
         target.write(text[:header.start()] + f"module {args.top} ({port_list});" + body + text[body_end:])
