@@ -35,4 +35,5 @@ report_tns
 # Save the placed design
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
 puts "place: wrote $build_dir/placed.def"
