@@ -15,3 +15,8 @@ PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log
 # writes beside its netlist.
 EQUIV_WALL ?= 1800
 EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
+
+# Four-state simulation
+# The simulator compiles and runs in one step, starting every variable at X, and exits 1 on $error.
+XSIM_TOOL := poppy
+XSIM_RUN = $(XSIM_TOOL) sim --threads 1 --build-threads $(THREADS) --seed 1
