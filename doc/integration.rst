@@ -142,3 +142,53 @@ What the top provides
   19 on ``rx_clk0`` to ``rx_clk3`` and 20 on ``reg_clk``.
 - Each lane's PHY marks the lane every 4,096 words, on all four lanes of a slice at the same
   word.
+
+Gray bus report
+---------------
+
+Each lane's 4-bit Gray write pointer (``u_lane<i>.gray_q``) crosses into the core through a
+two-flop synchronizer whose first stage is ``u_align.g_lane[<i>].u_gray_sync.sync_q1``. You
+get the report of these 16 bits with ``make gray-report``, which writes
+``build/flow/gray_report.txt`` from the routed database and its extracted parasitics. The
+slow corner (SS) and the fast corner (FF) read the same parasitics, because the platform has
+one set of extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+     - Limit
+   * - Delay
+     - Data path from the lane register's clock pin to the first stage's D pin, with the late
+       derate, as the crossing's max-delay constraint times it
+     - 678 ps for every bit
+   * - Arrival
+     - Lane clock latency at the register plus the delay
+     -
+   * - Spread
+     - Latest minus earliest arrival over the four bits of one bus
+     - 150 ps for every bus
+
+The core clock's latency does not enter the spread, since the two clocks are asynchronous.
+The target fails on a miss, and when a bit or a corner cannot be timed. On the first routed
+layout the buses gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Worst delay, SS / FF (ps)
+     - Spread, SS / FF (ps)
+   * - 0
+     - 194.9 / 91.9
+     - 21.2 / 9.8
+   * - 1
+     - 195.4 / 92.6
+     - 21.5 / 10.6
+   * - 2
+     - 189.0 / 89.3
+     - 22.0 / 10.6
+   * - 3
+     - 196.1 / 92.4
+     - 25.9 / 12.1

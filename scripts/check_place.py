@@ -26,11 +26,42 @@ def find(pattern, text, name):
     return match
 
 
+def check_route(path, pending):
+    failures = []
+    try:
+        text = open(path).read()
+    except OSError as error:
+        return [f"cannot read the routing log: {error}"]
+    match = re.search(r"^route: (\d+) router violations, (\d+) nets without wires", text, re.M)
+    if not match:
+        return ["no router violation count in the routing log"]
+    print(f"check_place: routed with {match.group(1)} router violations, {match.group(2)} nets without wires")
+    if match.group(1) != "0" or match.group(2) != "0":
+        failures.append("router violations or nets without wires")
+    at = text.find("route: after detailed route, extracted")
+    if at < 0:
+        return failures + ["no extracted timing in the routing log"]
+    for kind, key in (("max", "route_setup_slack"), ("min", "route_hold_slack")):
+        match = re.search(rf"^worst slack {kind} (\S+)", text[at:], re.M)
+        if not match:
+            failures.append(f"no routed worst slack {kind} in the log")
+            continue
+        worst = float(match.group(1))
+        print(f"check_place: routed worst {'setup' if kind == 'max' else 'hold'} slack {worst:.2f} ps over both corners")
+        if worst < 0 and key not in pending:
+            failures.append(f"routed {kind} slack {worst:.2f} ps is not listed in the open items")
+        elif worst >= 0 and key in pending:
+            failures.append(f"the open items list {key}, but nothing fails under it")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan-log", required=True)
     parser.add_argument("--place-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--route-log", help="also check the routed and extracted design")
+    parser.add_argument("--period", type=float, default=677.9, help="core clock period in ps")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -67,20 +98,28 @@ def main():
     if re.search(r"DPL-0\d\d\d\].*(fail|violat)", place, re.I):
         failures.append("detailed placement reports a failure")
 
-    # Check setup slack against the open items
+    # Check setup slack against the placement target
+    # Placed timing must lie within 5% of the period, since the tree and routing stages repair
+    # the rest and fail on any violation of their own.
+    floor = -0.05 * args.period
     try:
         worst = float(find(r"^worst slack max (\S+)", place, "worst slack").group(1))
         total = float(find(r"^tns max (\S+)", place, "total negative slack").group(1))
-        print(f"check_place: worst setup slack {worst:.2f} ps, total {total:.2f} ps (slow corner, ideal clocks)")
-        if worst < 0:
+        print(f"check_place: worst setup slack {worst:.2f} ps, total {total:.2f} ps (slow corner, ideal clocks),"
+              f" target {floor:.1f} ps")
+        if worst < floor:
             if "place_setup_slack" in pending:
                 print(f"check_place: negative slack listed as open: {pending['place_setup_slack']}")
             else:
-                failures.append(f"negative setup slack {worst:.2f} ps is not listed in {args.pending}")
+                failures.append(f"setup slack {worst:.2f} ps is below {floor:.1f} ps and not listed in {args.pending}")
         elif "place_setup_slack" in pending:
             failures.append(f"{args.pending} lists place_setup_slack, but nothing fails under it")
     except ValueError as error:
         failures.append(str(error))
+
+    # Check the routed design
+    if args.route_log:
+        failures += check_route(args.route_log, pending)
 
     for failure in failures:
         print(f"check_place: FAIL {failure}")
