@@ -11,6 +11,12 @@ write_def $build_dir/global.def
 # Stitch the scan chains
 source [file join $flow_dir scan_stitch.tcl]
 
+# Buffer every port
+# Sign-off wants a buffer between each port and the logic behind it, and later repair would take a
+# lone port buffer out again, so the port buffers are kept from repair.
+buffer_ports -inputs -outputs
+set_dont_touch [get_cells {input* output*}]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
