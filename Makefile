@@ -141,9 +141,82 @@ unit:
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/function
 
-check-place: $(PLACED_DEF)
-	python3 scripts/check_place.py --floorplan-log $(BUILD_DIR)/floorplan.log --place-log $(BUILD_DIR)/place.log
+check-place: $(ROUTED_DB)
+	python3 scripts/check_place.py --floorplan-log $(BUILD_DIR)/floorplan.log --place-log $(BUILD_DIR)/place.log \
+	  --route-log $(BUILD_DIR)/route.log
 
 # Everything that CI runs
 ci: model-test unit function route check-place check-floorplan early equiv
 	@echo "ci: all checks passed"
+
+# Own checks on the routed design
+# These measure what the sign-off command does not. Each fails on a miss and when it cannot run.
+.PHONY: gray-report clock-report layout-stats scan-sim xcheck own-checks
+CHECK_DIR ?= $(BUILD_DIR)/checks
+GRAY_REPORT := $(BUILD_DIR)/gray_report.txt
+ROUTED_DEF := $(BUILD_DIR)/route.def
+ROUTED_SPEF := $(BUILD_DIR)/route.spef
+SCAN_CHAINS := $(BUILD_DIR)/chains.txt
+export GRAY_REPORT ROUTED_SPEF CHECK_DIR
+
+# Gray pointer buses at both corners
+gray-report: $(ROUTED_DB)
+	@mkdir -p $(CHECK_DIR)
+	$(PNR_RUN) $(CHECK_DIR)/gray_report.log scripts/gray_report.tcl
+
+# Insertion delay, skew and port register arrivals at both corners
+clock-report: $(ROUTED_DB)
+	@mkdir -p $(CHECK_DIR)
+	$(PNR_RUN) $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
+
+# Utilization and the SLVT share
+LAYOUT_STATS_ARGS ?=
+layout-stats: $(ROUTED_DB)
+	python3 scripts/check_layout_stats.py --def $(ROUTED_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(LAYOUT_STATS_ARGS)
+
+# Shift a pattern through every chain of the routed netlist with Verilator
+scan-sim: $(ROUTED_DB)
+	SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(CHECK_DIR)/scan scripts/scan_shift_sim.sh
+
+# No control output unknown after reset, in four states
+XCHECK_FILES := $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_256x256.v \
+  tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v tests/xcheck/xcheck_tb.sv
+xcheck:
+	@mkdir -p $(CHECK_DIR)
+	@echo "xcheck: $(words $(XCHECK_FILES)) files, four-state simulation"
+	$(XSIM_RUN) --top xcheck_tb $(XCHECK_FILES) 2>&1 | tee $(CHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck.log || { echo "xcheck: FAIL, no pass line in $(CHECK_DIR)/xcheck.log"; exit 1; }
+
+own-checks:
+	@failed=""; \
+	for target in gray-report clock-report layout-stats scan-sim xcheck; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: all five passed"
+
+# GDS
+# The kit has no layout for the fakeram and fakeregfile macros, so they stay empty cells, which the decks
+# take as black boxes with their LEF pins.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+MACRO_GDS := $(wildcard $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds))
+EMPTY_MACROS := $(filter-out $(basename $(notdir $(MACRO_GDS))),$(MACROS))
+FINAL_GDS := $(BUILD_DIR)/final.gds
+
+.PHONY: gds signoff
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_DB) flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py --def $(ROUTED_DEF) --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
+	  --allow-empty $(EMPTY_MACROS) --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
+	@test -s $@
+
+# Sign-off of the routed block
+# A whole run at this size needs most of the machine's memory, so it runs on two cores by default.
+SIGNOFF_JOBS ?= 2
+signoff: route gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS)

@@ -3,9 +3,21 @@
 include = "signoff/rb_slice.limits.toml"
 design = "design.json"
 
+# Build folder, set by make from BUILD_DIR
+[vars]
+build = "build/flow"
+
+# Layout files
+# The router's database cannot be read by OpenROAD, so the layout checks read the routed DEF.
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/route.def"
+synth = "$build/synth.v"
+def = "$build/route.def"
+gds = "$build/final.gds"
+
+# Power sources
+# No sources are given, so the drop is measured with every M9 strap fed. The M9 straps are the block's supply
+# pins, and the integration notes (What the top provides) hold the block's own drop to 2.5% from those pins.
+# The bumps and the top's share of the drop belong to the chip top.
 
 # Modes
 [[mode]]
