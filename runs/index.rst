@@ -66,5 +66,24 @@ judged there.
      - 0
      - die 309.80 x 222.48 um, 69.5%, 144,592 instances
 
+   * - :doc:`r06_own_checks`
+     - 9acee6b
+     - own checks, sign-off timing
+     - slack passes
+     - 0
+     - slack passes
+     - 0
+     - 0
+     - as r05
+   * - :doc:`r07_port_buffers`
+     - 8e9fbe8
+     - detailed route, extracted
+     - +8.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - as r05 with 1,663 port buffers
+
 .. image:: placed.png
    :alt: Placed layout of run r03, banks in two rows of four on the east side
