@@ -124,24 +124,6 @@ foreach iterm $macro_pins {
 }
 detailed_placement
 
-# Connect the new buffers' supplies
-# The buffers are made after the power grid, so their VDD and VSS pins need connecting here.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set unconnected 0
-for {set index 0} {$index < $count} {incr index} {
-  foreach pin {VDD VSS} {
-    if {[[[$block findInst "macro_clock_buffer_$index"] findITerm $pin] getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  error "clock: $unconnected supply pins of the macro clock buffers are on no net"
-}
-puts "clock: supplies of $count macro clock buffers connected"
-
 estimate_parasitics -placement
 report_corners "after the tree"
 

@@ -38,8 +38,8 @@ routed slack (+8.49 ps setup and hold) in 24 minutes for all of ``make ci``.
 The layout groups, run on the design of run r05, passed placement (69.4%, farthest cell
 12.4 um from a tap), macros and routing (0 violations, opens or shorts, nothing above M7), and
 failed ``grid``: the 18 macro clock buffers that the clock tree step creates after the power
-grid have their VDD and VSS pins on no net. The clock step now connects them with
-``global_connect`` and fails if any is left unconnected. On a copy of the tree stage the
-step reported all 18 connected, and the written DEF lists every instance on VDD and VSS
-(``( * VDD )``), where before it had listed each connected pin. The grid group has not been
-run again.
+grid have their VDD and VSS pins on no net. That stands in the pending list.
+
+A ``global_connect`` after those buffers in the clock step connected all 18, but the CI run
+from a fresh clone that followed routed with -28.7 ps of setup slack against +8.5 ps before,
+and its cause was not found in the time left. The change was taken back and the row stays.

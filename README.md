@@ -35,7 +35,7 @@ design is **not signed off**.
 | Routing M1 to M7, M8 and M9 for power | 0 router violations, no open net | r05 |
 | Gray bus spread 150 ps and delay under 678 ps | 25.9 ps and 196.1 ps worst at SS; 12.1 ps and 92.6 ps at FF | r06 |
 | Every digital port buffered | 36 lane inputs unbuffered in r06; sign-off electrical passes in r07 | r06, r07 |
-| Every supply pin on the grid | 36 pins of the macro clock buffers unconnected in r06, connected since; grid group not run again | r06, r07 |
+| Every supply pin on the grid | 36 pins of the macro clock buffers unconnected (listed open) | r07 |
 | Static IR drop at most 2.5% | not measured yet | |
 | Size | 114,849 synthesized cells at `CELL_BITS` 512 (the planned size), 144,592 routed instances | r01, r05 |
 
@@ -52,9 +52,9 @@ Open:
 
 - The whole `signoff run` in both modes and corners, IR drop, DRC and LVS have not been
   run. `make signoff` writes the GDS and runs it. Every miss stands in `signoff/pending`
-  with its figure. Sign-off slack, clocks, parasitics, corners, electrical, placement,
-  macros and routing pass on the routed design; grid failed on the macro clock buffers'
-  supplies, which the clock step now connects, and has not been run again.
+  with its figure: today the supply pins of the 18 macro clock buffers, which the clock
+  step leaves unconnected. Sign-off slack, clocks, parasitics, corners, electrical,
+  placement, macros and routing pass on the routed design.
 - The project's own checks (`make own-checks`) pass on run r05 but are not in CI yet.
 - Three mutants survive with a written reason (runs/r04), and coverage is not in CI yet.
 - The RTL is not frozen.
