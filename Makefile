@@ -56,7 +56,8 @@ PLACED_DEF := $(BUILD_DIR)/placed.def
 PLACED_NETLIST := $(BUILD_DIR)/placed.v
 CTS_DB := $(BUILD_DIR)/cts.odb
 ROUTED_DB := $(BUILD_DIR)/route.odb
-ROUTED_NETLIST := $(BUILD_DIR)/route.v
+FINAL_DB := $(BUILD_DIR)/final.odb
+FINAL_NETLIST := $(BUILD_DIR)/final.v
 EQUIV_DIR := $(BUILD_DIR)/equiv
 
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR RTL_FILES CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
@@ -97,9 +98,9 @@ picture:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
-# Equivalence of the last netlist of the flow, the routed one, to the RTL
-equiv: $(ROUTED_DB)
-	$(EQUIV_RUN) $(ROUTED_NETLIST) $(EQUIV_DIR)
+# Equivalence of the last netlist of the flow, after the timing ECO and fill, to the RTL
+equiv: $(FINAL_DB)
+	$(EQUIV_RUN) $(FINAL_NETLIST) $(EQUIV_DIR)
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN_ARGS ?=
@@ -117,9 +118,10 @@ picture-small: $(BUILD_DIR)/placed.png
 
 # Clock tree, hold repair and routing
 
-.PHONY: cts route
+.PHONY: cts route final
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
+final: $(FINAL_DB)
 
 $(CTS_DB): $(PLACED_DEF) flow/clock.tcl flow/settings.tcl $(SDC_FILES)
 	$(PNR_RUN) $(BUILD_DIR)/cts.log flow/clock.tcl
@@ -127,6 +129,11 @@ $(CTS_DB): $(PLACED_DEF) flow/clock.tcl flow/settings.tcl $(SDC_FILES)
 
 $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
 	$(PNR_RUN) $(BUILD_DIR)/route.log flow/route.tcl
+	@test -s $@
+
+# Timing ECO on the routed design, then fill
+$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl
+	$(PNR_RUN) $(BUILD_DIR)/eco.log flow/eco.tcl
 	@test -s $@
 
 # Tests
@@ -137,16 +144,16 @@ model-test:
 unit:
 	scripts/unit_tests.sh
 
-# Lock, design, bench and mutants of the sign-off command
+# Lock, design, bench, coverage and mutants of the sign-off command
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 4 --out $(BUILD_DIR)/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD_DIR)/function
 
-check-place: $(ROUTED_DB)
+check-place: $(FINAL_DB)
 	python3 scripts/check_place.py --floorplan-log $(BUILD_DIR)/floorplan.log --place-log $(BUILD_DIR)/place.log \
-	  --route-log $(BUILD_DIR)/route.log
+	  --route-log $(BUILD_DIR)/route.log --final-log $(BUILD_DIR)/eco.log
 
 # Everything that CI runs
-ci: model-test unit function route check-place check-floorplan early equiv
+ci: model-test unit function final check-place check-floorplan early equiv
 	@echo "ci: all checks passed"
 
 # Own checks on the routed design
@@ -154,30 +161,30 @@ ci: model-test unit function route check-place check-floorplan early equiv
 .PHONY: gray-report clock-report layout-stats scan-sim xcheck own-checks
 CHECK_DIR ?= $(BUILD_DIR)/checks
 GRAY_REPORT := $(BUILD_DIR)/gray_report.txt
-ROUTED_DEF := $(BUILD_DIR)/route.def
-ROUTED_SPEF := $(BUILD_DIR)/route.spef
+FINAL_DEF := $(BUILD_DIR)/final.def
+FINAL_SPEF := $(BUILD_DIR)/final.spef
 SCAN_CHAINS := $(BUILD_DIR)/chains.txt
-export GRAY_REPORT ROUTED_SPEF CHECK_DIR
+export GRAY_REPORT FINAL_DB FINAL_SPEF CHECK_DIR
 
 # Gray pointer buses at both corners
-gray-report: $(ROUTED_DB)
+gray-report: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(PNR_RUN) $(CHECK_DIR)/gray_report.log scripts/gray_report.tcl
 
 # Insertion delay, skew and port register arrivals at both corners
-clock-report: $(ROUTED_DB)
+clock-report: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(PNR_RUN) $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
 
 # Utilization and the SLVT share
 LAYOUT_STATS_ARGS ?=
-layout-stats: $(ROUTED_DB)
-	python3 scripts/check_layout_stats.py --def $(ROUTED_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+layout-stats: $(FINAL_DB)
+	python3 scripts/check_layout_stats.py --def $(FINAL_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(LAYOUT_STATS_ARGS)
 
 # Shift a pattern through every chain of the routed netlist with Verilator
-scan-sim: $(ROUTED_DB)
-	SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(CHECK_DIR)/scan scripts/scan_shift_sim.sh
+scan-sim: $(FINAL_DB)
+	SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(CHECK_DIR)/scan scripts/scan_shift_sim.sh
 
 # No control output unknown after reset, in four states
 XCHECK_FILES := $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_256x256.v \
@@ -209,14 +216,18 @@ FINAL_GDS := $(BUILD_DIR)/final.gds
 .PHONY: gds signoff
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ROUTED_DB) flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py --def $(ROUTED_DEF) --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) \
 	  --allow-empty $(EMPTY_MACROS) --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
 	@test -s $@
 
 # Sign-off of the routed block
 # A whole run at this size needs most of the machine's memory, so it runs on two cores by default.
+# The own checks run after it, whatever its verdict, and either failing fails the target.
 SIGNOFF_JOBS ?= 2
-signoff: route gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS)
+signoff: final gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; exit 1; fi

@@ -97,6 +97,7 @@ foreach net $leaf_nets {
   }
 }
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set supply_nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
 set count 0
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -116,6 +117,12 @@ foreach iterm $macro_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
+  # Tie the supply pins, since the grid's connections were made before this buffer existed
+  foreach {pin_name supply_net} $supply_nets {
+    set supply_pin [$buffer findITerm $pin_name]
+    $supply_pin connect $supply_net
+    $supply_pin setSpecial
+  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   incr count

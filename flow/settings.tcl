@@ -104,3 +104,17 @@ set global_route_adjustments {}
 # Timing repair on global routes
 set setup_margin_route 5
 set hold_margin_route 5
+
+# Fill after detailed routing
+# Plain fillers only, because a decap's own first metal could break spacing to the routed wires. Each
+# threshold flavour has its own, since a gap takes the implant of the cells beside it.
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# Timing ECO on the routed design
+set eco_rounds 3
+set setup_margin_eco 5
+set hold_margin_eco 3

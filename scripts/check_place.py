@@ -26,28 +26,31 @@ def find(pattern, text, name):
     return match
 
 
-def check_route(path, pending):
+def check_route(path, pending, stage, judge_slack):
     failures = []
     try:
         text = open(path).read()
     except OSError as error:
-        return [f"cannot read the routing log: {error}"]
-    match = re.search(r"^route: (\d+) router violations, (\d+) nets without wires", text, re.M)
+        return [f"cannot read the {stage} log: {error}"]
+    match = re.search(rf"^{stage}: (\d+) router violations, (\d+) nets without wires", text, re.M)
     if not match:
-        return ["no router violation count in the routing log"]
-    print(f"check_place: routed with {match.group(1)} router violations, {match.group(2)} nets without wires")
+        return [f"no router violation count in the {stage} log"]
+    print(f"check_place: {stage} ended with {match.group(1)} router violations, {match.group(2)} nets without wires")
     if match.group(1) != "0" or match.group(2) != "0":
-        failures.append("router violations or nets without wires")
-    at = text.find("route: after detailed route, extracted")
-    if at < 0:
-        return failures + ["no extracted timing in the routing log"]
+        failures.append(f"router violations or nets without wires after {stage}")
+    if not judge_slack:
+        return failures
+    headings = list(re.finditer(rf"^{stage}: after .*extracted, slow corner", text, re.M))
+    if not headings:
+        return failures + [f"no extracted timing in the {stage} log"]
+    at = headings[-1].start()
     for kind, key in (("max", "route_setup_slack"), ("min", "route_hold_slack")):
         match = re.search(rf"^worst slack {kind} (\S+)", text[at:], re.M)
         if not match:
-            failures.append(f"no routed worst slack {kind} in the log")
+            failures.append(f"no routed worst slack {kind} in the {stage} log")
             continue
         worst = float(match.group(1))
-        print(f"check_place: routed worst {'setup' if kind == 'max' else 'hold'} slack {worst:.2f} ps over both corners")
+        print(f"check_place: {stage}, worst {'setup' if kind == 'max' else 'hold'} slack {worst:.2f} ps over both corners")
         if worst < 0 and key not in pending:
             failures.append(f"routed {kind} slack {worst:.2f} ps is not listed in the open items")
         elif worst >= 0 and key in pending:
@@ -60,7 +63,8 @@ def main():
     parser.add_argument("--floorplan-log", required=True)
     parser.add_argument("--place-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--route-log", help="also check the routed and extracted design")
+    parser.add_argument("--route-log", help="also check the routed design for router violations")
+    parser.add_argument("--final-log", help="also check the finished design for router violations and slack")
     parser.add_argument("--period", type=float, default=677.9, help="core clock period in ps")
     args = parser.parse_args()
 
@@ -119,7 +123,9 @@ def main():
 
     # Check the routed design
     if args.route_log:
-        failures += check_route(args.route_log, pending)
+        failures += check_route(args.route_log, pending, "route", judge_slack=False)
+    if args.final_log:
+        failures += check_route(args.final_log, pending, "eco", judge_slack=True)
 
     for failure in failures:
         print(f"check_place: FAIL {failure}")

@@ -1,7 +1,7 @@
 # Clock tree report
 
 set build_dir $::env(BUILD_DIR)
-set spef_file $::env(ROUTED_SPEF)
+set spef_file $::env(FINAL_SPEF)
 set insertion_limit 380.0
 set skew_limit 60.0
 set port_limit 30.0
@@ -23,7 +23,7 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner slow $lib
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db [file join $build_dir route.odb]
+read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints rb_slice_func.sdc]
 read_spef $spef_file

@@ -2,7 +2,7 @@
 
 set build_dir $::env(BUILD_DIR)
 set report_file $::env(GRAY_REPORT)
-set spef_file $::env(ROUTED_SPEF)
+set spef_file $::env(FINAL_SPEF)
 set delay_limit 678.0
 set spread_limit 150.0
 if {[info exists ::env(GRAY_DELAY_LIMIT)]} {
@@ -24,7 +24,7 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner slow $lib
   read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
-read_db [file join $build_dir route.odb]
+read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints rb_slice_func.sdc]
 read_spef $spef_file

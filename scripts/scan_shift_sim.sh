@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-NETLIST=${SCAN_NETLIST:-${BUILD_DIR:-build/flow}/route.v}
+NETLIST=${SCAN_NETLIST:-${BUILD_DIR:-build/flow}/final.v}
 CHAINS=${SCAN_CHAINS:-${BUILD_DIR:-build/flow}/chains.txt}
 WORK=${SCAN_BUILD:-build/checks/scan}
 JOBS=${THREADS:-4}

@@ -8,10 +8,10 @@ design = "design.json"
 build = "build/flow"
 
 # Layout files
-# The router's database cannot be read by OpenROAD, so the layout checks read the routed DEF.
+# The router's database cannot be read by OpenROAD, so the layout checks read the finished DEF.
 [files]
 synth = "$build/synth.v"
-def = "$build/route.def"
+def = "$build/final.def"
 gds = "$build/final.gds"
 
 # Power sources
