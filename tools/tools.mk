@@ -10,6 +10,9 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log
 
+# Routed repair of the ECO stage, which flow/eco.tcl sources
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # Equivalence
 # The job template and the netlist copy are in tools/. The check reads the stages that synthesis
 # writes beside its netlist.
