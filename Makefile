@@ -132,7 +132,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
 	@test -s $@
 
 # Timing ECO on the routed design, then fill
-$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl
+$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(ECO_REPAIR_HOOK)
 	$(PNR_RUN) $(BUILD_DIR)/eco.log flow/eco.tcl
 	@test -s $@
 
@@ -231,3 +231,6 @@ signoff: final gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; exit 1; fi
+
+# Hand-off views
+include flow/handoff.mk

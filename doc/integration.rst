@@ -6,29 +6,6 @@ level with its own power grid and clock trees. These notes list what the block h
 what the top must provide. Signal behaviour is in the Hypericum-RB interface document, and
 the figures behind the budgets are in the Hypericum-RB specification.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - The routed block
-   * - LEF
-     - Outline, pins and obstructions
-   * - Liberty
-     - Timing abstract for the slow and fast corners, in each mode
-   * - Netlist
-     - Routed netlist, scan chains stitched
-   * - SPEF
-     - Extracted parasitics for each corner
-   * - SDC
-     - Constraints for the functional and scan shift modes
-   * - Gray bus report
-     - Spread and delay of every lane pointer bus at both corners
-
 Pins
 ----
 
@@ -192,3 +169,131 @@ layout the buses gave:
    * - 3
      - 196.1 / 92.4
      - 25.9 / 12.1
+
+Hand-off views
+--------------
+
+You build every view of the block with ``make handoff``. It takes the last database of the flow,
+merges the GDS and writes the LEF and both timing models where they are out of date, makes the
+Gray bus report afresh (about a minute), and copies the rest. Everything lands in
+``build/flow/handoff/``. The target fails if any view is missing or empty, or if a file that the
+constraints source is missing, and it ends with a list of the files and their sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - How it is made
+     - Corner
+   * - ``rb_slice.gds``
+     - Layout of the block. The SRAM and register file macros are empty cells of the same name
+     - GDS merge of the last DEF with the cell layouts (``make gds``)
+     -
+   * - ``rb_slice.lef``
+     - Outline, signal pins on M4 and M5 at the edges, VDD and VSS on the M9 straps, and every
+       layer that the block uses blocked over the whole outline
+     - Abstract written by the router from the last database
+     -
+   * - ``rb_slice_slow.lib``
+     - Timing model of the functional mode, one cell ``rb_slice`` in library ``rb_slice_slow``
+     - Timing model written by the router from the last database, its SPEF and
+       ``rb_slice_func.sdc``
+     - SS cells, typical macros
+   * - ``rb_slice_fast.lib``
+     - The same in library ``rb_slice_fast``
+     - As for the slow model, in a session of its own
+     - FF cells, typical macros
+   * - ``rb_slice.v``
+     - Netlist of the last stage, scan chains stitched
+     - Written by the router with the database
+     -
+   * - ``rb_slice.spef``
+     - Parasitics of the whole block
+     - One extraction with the platform's rules
+     - Both, since the platform has one set of rules
+   * - ``rb_slice_func.sdc``, ``rb_slice_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+     - Copied from ``constraints/``
+     - Both
+   * - ``rb_slice_clocks.sdc``, ``rb_slice_ports.sdc``, ``rb_slice_crossings.sdc``
+     - Clocks, port budgets and crossings, which both mode files source
+     - Copied from ``constraints/``
+     - Both
+   * - ``rb_slice_gray_report.txt``
+     - Gray bus report
+     - ``make gray-report``
+     - Both
+
+Read the mode files from the hand-off folder, because they source the other three from their own
+folder. ``rb_slice_ports.sdc`` also sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
+so your timing session must find it at that path.
+
+Each timing model is written in a session that has only its own corner's cell libraries loaded.
+With both corners loaded, the fast model would take the slow clock-to-output and hide hold
+misses at the top. The models are written without the input driving cell of
+``rb_slice_ports.sdc``, since a driver on the clock pins would be counted into every arc. The
+arcs therefore start at the block's pins, and your own drivers are timed at the top. The
+block's derates (5% on cells and wires, 10% on the macros) are inside the arcs, so do not derate
+the ``rb_slice`` cell again. Clock-to-output arcs and the input checks count from the clock pin,
+so they include the block's insertion delay.
+
+The models hold ``scan_en`` at 0 and describe the functional mode only. For the shift mode, time
+the block flat from ``rb_slice.v``, ``rb_slice.spef`` and ``rb_slice_shift.sdc``. The reset pins
+(``core_rst_n``, ``rx_rst_n<i>`` and ``reg_rst_n``) carry a setup arc to their own clock in the
+models. Inside the block they are bounded by a maximum delay that ignores clock latency, which a
+model cannot hold. Time them at the top as asynchronous inputs, as the Resets section requires.
+
+The macros have a typical view only. No port arc of either model passes through a macro, since
+every port path starts or ends at a register, so the port figures below come from each corner's
+cell libraries. The typical view enters the models only through the load of the macros' clock
+pins on the trees, and it sets the block's own timing of the macros under the 10% derate. The
+figures below are read at a clock slew of 0 ps and, for outputs, a load of 5 fF, from the
+models of run r08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow (ps)
+     - Fast (ps)
+     - Rests on the typical macro view
+   * - ``core_clk`` insertion delay, early to late
+     - 259.9 to 297.6
+     - 176.2 to 211.1
+     - Macro clock pin load only
+   * - ``rx_clk0`` insertion delay, early to late
+     - 90.1 to 102.0
+     - 58.3 to 66.2
+     - No
+   * - ``reg_clk`` insertion delay, early to late
+     - 116.6 to 123.4
+     - 82.8 to 89.5
+     - No
+   * - ``tp_data<p>`` from ``core_clk``, latest late clock-to-output
+     - 595.0
+     - 360.5
+     - No
+   * - ``tp_data<p>`` from ``core_clk``, earliest early clock-to-output
+     - 384.0
+     - 242.1
+     - No
+   * - ``rx_data0`` setup to ``rx_clk0``, worst bit
+     - -26.0
+     - -25.5
+     - No
+   * - ``rx_data0`` hold to ``rx_clk0``, worst bit
+     - 92.0
+     - 60.8
+     - No
+   * - ``tp_ready<p>`` setup to ``core_clk``, worst port
+     - 58.0
+     - 25.2
+     - No
+   * - ``tp_ready<p>`` hold to ``core_clk``, worst port
+     - 186.3
+     - 134.8
+     - No
+
+The lane inputs' setup is about the same at both corners. At the fast corner the lane clock's
+insertion delay shrinks by about as much as the input buffer and the register's setup time do.
