@@ -36,10 +36,8 @@ proc report_corners {stage} {
 }
 
 # Repair the last misses on extracted wires
-# Each round resizes or buffers, routes the changed nets again and extracts. A round that loses is undone.
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin_eco -hold_margin $hold_margin_eco \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -output_drc $build_dir/eco_drc.rpt]
+# The routed repair is the router's own command, so it stands in the hook that the tools' make include names.
+source $::env(ECO_REPAIR_HOOK)
 
 # Fill every empty site
 # Fill and every cell added since the floorplan are tied to the supplies again.
