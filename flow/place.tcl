@@ -17,6 +17,23 @@ source [file join $flow_dir scan_stitch.tcl]
 buffer_ports -inputs -outputs
 set_dont_touch [get_cells {input* output*}]
 
+# Keep the buffers that timing-driven placement put on ports
+# buffer_ports skips a port that already drives one buffer, and such a buffer is not among its cells.
+set block [ord::get_db_block]
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "place: kept $kept more port buffers from repair"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

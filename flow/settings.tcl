@@ -46,19 +46,24 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
+# The 18 nm rails carry each cell's current sideways to the nearest M5 strap, and at 10.8 and 5.4 um
+# pitches they gave most of the static drop next to clock buffers (run r10).
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 10.8
 set m5_macro_pitch 5.4
+set m5_regfile_width 0.216
+set m5_regfile_pitch 2.16
 set m6_macro_pitch 21.6
 set m7_width 0.544
 set m7_pitch 10.8
-set m7_regfile_pitch 4.0
+set m6_regfile_pitch 5.4
+set m7_regfile_pitch 2.0
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
@@ -115,6 +120,7 @@ set fill_cells {
 }
 
 # Timing ECO on the routed design
+# The sign-off extraction read setup 6 ps worse than the flow's own in run r09, so the margins cover that.
 set eco_rounds 3
-set setup_margin_eco 5
-set hold_margin_eco 3
+set setup_margin_eco 15
+set hold_margin_eco 5

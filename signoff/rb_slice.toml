@@ -137,6 +137,14 @@ scheme = "synchroniser"
 from = ["core_ready*"]
 reason = "core reset status into the register clock"
 
+# Registers that the RTL check cannot pair
+# The check reads these unpacked arrays (the link engine's queues and result ports, the scheduler's
+# pointers and grants) as flat vectors, while synthesis names each element by both indices, so it pairs
+# none of them. make equiv proves the final netlist equal to the RTL with these registers included.
+[[retimed]]
+registers = ["u_link.*", "u_sched.*", "lr_cell*", "lr_next*", "fr_cell*"]
+reason = "unpacked arrays named by element in the netlist and flat in the RTL reading; the final netlist is proved equal to the RTL by make equiv"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
