@@ -7,7 +7,8 @@ import sys
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TAPS = re.compile(r"^TAPCELL")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def read_lefs(paths):
@@ -116,6 +117,7 @@ def main():
     # Sum the areas and count the flavours
     missing = set()
     area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    fill_area = 0.0
     flavours = {name: [0, 0.0] for name in FLAVOUR_NAMES.values()}
     others = 0
     for name, master in components:
@@ -127,7 +129,10 @@ def main():
         if view["class"].startswith("BLOCK"):
             area["macros"] += size
             continue
-        if PHYSICAL_ONLY.match(master):
+        if FILL.match(master):
+            fill_area += size
+            continue
+        if TAPS.match(master):
             area["taps"] += size
             continue
         area["cells"] += size
@@ -143,6 +148,7 @@ def main():
         failures.append(f"{others} cells have no flavour in their name")
 
     # Report utilization
+    # Fill is left out, since it only takes the sites that the cells leave.
     used = sum(area.values())
     utilization = 100.0 * used / core_area
     print()
@@ -150,6 +156,7 @@ def main():
     for item in ("cells", "taps", "macros"):
         print(f"{item:<12} {area[item]:>12.1f} {100.0 * area[item] / core_area:>7.1f}%")
     print(f"{'total':<12} {used:>12.1f} {utilization:>7.1f}%")
+    print(f"{'fill':<12} {fill_area:>12.1f} {100.0 * fill_area / core_area:>7.1f}%")
     print(f"{'core':<12} {core_area:>12.1f}")
 
     # Report the flavours
