@@ -34,9 +34,10 @@ which checks the rule but not the RTL.
        serves as the skid register: ``tp_ready`` also advances the beat select and frees the
        slot, and no registered copy of it is used.
      - ``backpressure``, with ``tp_ready`` dropped for one cycle at every beat position and at
-       random (passes). Placed timing of the ``tp_ready`` paths, met at placement with ideal
-       clocks in run r03 (post-tree timing planned). Unit test of the port. Model:
-       ``test_backpressure_keeps_every_beat_in_order``.
+       random (passes). Routed timing of the ``tp_ready`` paths: they are the worst paths of the
+       block. The sign-off slack check missed them by 0.04 ps in run r09 and passes at
+       +15.7 ps in run r10, after the routed repair's margin was raised. Unit test of the port.
+       Model: ``test_backpressure_keeps_every_beat_in_order``.
    * - 2
      - A one-cell packet to ports 0 and 1 needs two descriptor writes in macro 0 in one
        cycle. Mask 0x0F at line rate needs 2.1 writes a cycle against one port. A lost
@@ -108,9 +109,10 @@ which checks the rule but not the RTL.
      - Port budgets count from the mean clock arrival at the registers, so the latency is
        not charged. What stands: port registers within 30 ps of the mean, and LVT or SLVT
        output flops, because an RVT scan flop takes about 120 ps of the 388 ps.
-     - Post-tree timing of every ``tp_`` output and a report of port register arrivals
-       against the mean, at both corners (planned). Routed setup at SS, run r05, meets with
-       the ``tp_`` outputs timed from the mean arrival.
+     - Port register arrivals against the mean at both corners, from the clock report: 8.9 ps
+       worst in run r06 and 20.1 ps in run r10. The sign-off clocks check of the port registers
+       passes in run r09, and its slack check of every ``tp_`` output, timed from the mean
+       arrival, passes in runs r06 and r10.
    * - 9
      - The east strip at 25 um is 89% dense with two cells a port, and more with three.
      - Medium

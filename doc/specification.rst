@@ -738,6 +738,12 @@ before it was kept.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. It is frozen once trial synthesis has measured the size at
-``CELL_BITS`` = 512, the testbench's runs pass on it, and the first placed and routed run has
-confirmed the outline. The outline then joins the specification's limits.
+The RTL is frozen at commit a293496, the last commit that changed ``rtl/``. Trial synthesis
+measured the size at ``CELL_BITS`` = 512 (run r01), every testbench run passes on it with
+coverage of 98.2% of lines and 97.1% of branches (run r09), and the routed runs r05 to r10
+kept the outline of 309.798 x 222.480 um (core 305.478 x 218.160 um), which is to join the
+specification's limits. None of the layout runs since then called for an RTL change, since
+their misses were closed in the layout.
+
+A later change to ``rtl/`` needs a reason from a report, a review row or a failing test,
+named in its commit message and in the run record that follows it.

@@ -85,5 +85,41 @@ judged there.
      - 0
      - as r05 with 1,663 port buffers
 
+   * - :doc:`r08_routed_repair_and_fill`
+     - 3628140
+     - routed repair and fill, extracted
+     - +6.2 (-28.7 before the repair)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 70%, 147,357 instances and 616,839 fillers
+   * - :doc:`r09_first_whole_signoff`
+     - 0eb621d
+     - whole sign-off run
+     - -0.04 (sign-off, func SS)
+     - -0.04
+     - +8.6 (sign-off)
+     - 0
+     - 0 (deck, 143 windows)
+     - as r08; 24 checks pass, 4 fail
+   * - :doc:`r10_grid_and_port_buffers`
+     - 764e31d
+     - routed repair and fill; sign-off checks in parts
+     - +15.7 (sign-off, func SS)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0
+     - 0 (deck, 143 windows)
+     - 69.6% without fill, 766,836 instances
+
+The finished layout of run r10 (``final.png``, made with ``make picture PICTURE_STAGE=final``
+and scaled to 600 pixels with ImageMagick):
+
+.. image:: final.png
+   :alt: Finished layout of run r10
+
+The placed layout of run r03:
+
 .. image:: placed.png
    :alt: Placed layout of run r03, banks in two rows of four on the east side
