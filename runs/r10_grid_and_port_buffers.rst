@@ -126,9 +126,14 @@ Sign-off checks on step 3
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       40 of 40 items passed
+   PASS  sdc          27 of 27 items passed
 
-The ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks of the timing part were
-still running when this record was written.
+The timing part took 86 minutes and the layout and logic part 56, both on two cores beside
+other runs. Both ran with ``--record``, which renewed 13 of the 14 figures in
+``runs/signoff.csv`` with those of this layout.
 
 The RTL check passed with the new ``[[retimed]]`` entry on the layout of step 1 (6 of 6 items,
 200 s), whose netlist logic is that of step 3 apart from repair.

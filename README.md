@@ -62,8 +62,8 @@ Open:
   on the layout and passed in r09 and in CI. `signoff/pending` is empty, because nothing is
   known to fail. The next step is one `make signoff SIGNOFF_ARGS=--record` from a clean
   checkout, about two and a half hours on two cores.
-- `runs/signoff.csv` holds the figures of run r09, with those of the r10 runs that renewed
-  theirs. The next whole run renews the rest.
+- `runs/signoff.csv` holds the figures of the r10 runs, which renewed all but the bench's
+  egress rate (from r09, on the same RTL). The next whole run is compared with them.
 - The outline is to join the specification's limits.
 - The macros have typical-only timing views and no power model beyond the specification's
   figures, so timing through them, power and IR drop are estimates. DRC is judged on a
@@ -80,8 +80,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 the unit testbenches, `signoff run signoff/rb_slice.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis to the finished design (routing, the routed timing ECO and fill),
 the placement, routing and floorplan checks, the early sign-off of the placed design and the
-equivalence proof of the finished netlist against the RTL. A clean clone took about 27
-minutes.
+equivalence proof of the finished netlist against the RTL. A clean clone of commit 764e31d
+passed in 31 minutes on a loaded machine.
 
 | Command | What it does |
 |---|---|
