@@ -97,3 +97,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 798.0
+
+# Outline at the 62% starting utilization of the frozen netlist, 1.4 to 1 (die 309.798 x 222.480 um)
+[[goal]]
+figure = "die_area_um2"
+min = 68000.0
+max = 69000.0
