@@ -79,7 +79,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@test -s $@
 
 # Floorplan, scan flops, taps and power grid
-FLOW_SCRIPTS := $(filter-out flow/picture.tcl flow/clock.tcl flow/route.tcl flow/eco.tcl,$(wildcard flow/*.tcl))
+FLOW_SCRIPTS := $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl power_grid.tcl place.tcl scan_stitch.tcl)
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(PNR_RUN) $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 	@test -s $@
