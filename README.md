@@ -31,7 +31,7 @@ them, has been judged check by check with `--only`, not by a whole run.
 | 40,000-cycle lane run at +100 and -100 ppm, three words of skew | passes, no slip, no lost marker | testbench run `lanes_ppm` |
 | Clock insertion at most 380 ps, skew at most 60 ps | `core_clk` 252.3 to 293.8 ps and 41.5 ps at SS over 30,800 registers and 18 macro pins; every clock within both (`make clock-report`) | r10 |
 | Port registers within 30 ps of the mean arrival | 20.1 ps worst (tool-port registers at SS) | r10 |
-| Utilization 62% at the start, outline 1.4 to 1 | 62% at the floorplan, 69.6% finished without fill; die 309.798 x 222.480 um, core 305.478 x 218.160 um | r10 |
+| Utilization 62% at the start, outline 1.4 to 1, die area 68,000 to 69,000 um2 | 62% at the floorplan, 69.6% finished without fill; die 309.798 x 222.480 um (68,924 um2), core 305.478 x 218.160 um | r10 |
 | SLVT at most 32% of cells | 8.2% of 137,958 cells | r10 |
 | Routing M1 to M7, M8 and M9 for power | 0 router violations, no open net; sign-off routing check passes | r09, r10 |
 | Gray bus spread 150 ps and delay under 678 ps | 28.2 ps and 196.7 ps worst at SS; 13.1 ps and 93.2 ps at FF (`make gray-report`) | r10 |
@@ -64,7 +64,14 @@ Open:
   checkout, about two and a half hours on two cores.
 - `runs/signoff.csv` holds the figures of the r10 runs, which renewed all but the bench's
   egress rate (from r09, on the same RTL). The next whole run is compared with them.
-- The outline is to join the specification's limits.
+- The RTL check pairs the link engine's and the scheduler's array registers only through a
+  `[[retimed]]` entry, which is not true of the design: synthesis names each array bit by
+  element and bit, while a Yosys reading of the RTL, which the check uses, flattens such an
+  array into one vector. A trial named every register as that reading does (a register list
+  written from a Yosys reading of the RTL, which synthesis follows); it gave every netlist
+  register a name of the reading, but synthesis then built other logic, and the finished
+  layout ended 4.5 ps short of setup at SS in the flow's own extraction (a carry path of the
+  admission occupancy). The entry stays until that closes.
 - The macros have typical-only timing views and no power model beyond the specification's
   figures, so timing through them, power and IR drop are estimates. DRC is judged on a
   sample of 143 of the 713 windows.
