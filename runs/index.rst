@@ -112,6 +112,15 @@ judged there.
      - 0
      - 0 (deck, 143 windows)
      - 69.6% without fill, 766,836 instances
+   * - :doc:`r11_register_names`
+     - cf7131c (branch)
+     - register names from the RTL reading; trial
+     - -4.5 (flow, SS)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - not run
+     - 764,835 instances; rtl check passes without the array entry
 
 The finished layout of run r10 (``final.png``, made with ``make picture PICTURE_STAGE=final``
 and scaled to 600 pixels with ImageMagick):

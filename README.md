@@ -69,9 +69,9 @@ Open:
   element and bit, while a Yosys reading of the RTL, which the check uses, flattens such an
   array into one vector. A trial named every register as that reading does (a register list
   written from a Yosys reading of the RTL, which synthesis follows); it gave every netlist
-  register a name of the reading, but synthesis then built other logic, and the finished
-  layout ended 4.5 ps short of setup at SS in the flow's own extraction (a carry path of the
-  admission occupancy). The entry stays until that closes.
+  register a name of the reading, and the RTL check passed without the entry, but synthesis
+  then built other logic, and the finished layout ended 4.5 ps short of setup at SS in the
+  flow's own extraction (run r11). The entry stays until that closes.
 - The macros have typical-only timing views and no power model beyond the specification's
   figures, so timing through them, power and IR drop are estimates. DRC is judged on a
   sample of 143 of the 713 windows.
