@@ -52,9 +52,32 @@ and the finished layout misses setup in the flow's own extraction:
      - -4.5 (TNS -14.5)
      - +8.2
 
+Synthesis itself came out as follows (its own estimate, ideal clocks, before any repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Area (um2)
+     - Worst slack (ps)
+     - SLVT share
+   * - r10 naming
+     - 115,044
+     - 41,112
+     - -324.9
+     - 2.0%
+   * - r11 naming
+     - 115,742
+     - 41,230
+     - -185.1
+     - 9.3%
+
 The worst finished path is ``tp_ready7`` into ``u_port7.read_slot[1]``, the port-budget path
 family that also bound runs r09 and r10. Before the routed repair the worst path was a carry
-path of the admission occupancy counter. No sign-off check but ``rtl`` was run on this layout.
+path of the admission occupancy counter. No sign-off check but ``rtl`` was run on this layout. A scratch ECO stage on the same routed
+layout, with five rounds and a 25 ps setup margin in place of three and 15, also ended at
+-4.50 ps: the repair undid its second round for too little gain.
 
 Open
 ----
