@@ -18,7 +18,8 @@ tool ports on the east edge.
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The finished layout of run r10 is
-built by commit 764e31d. The design is **not signed off**: the one whole sign-off run
+built by commit 764e31d, and the flow of every later commit on main gives the same layout (a
+clean clone of fe4b8cd ended with the same +17.25 ps setup and +9.15 ps hold). The design is **not signed off**: the one whole sign-off run
 (r09, on the layout of run r08) failed four checks, and the layout of run r10, which answers
 them, has been judged check by check with `--only`, not by a whole run.
 
