@@ -51,6 +51,9 @@ SDC_FLOW := constraints/$(DESIGN)_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth.v
+NAMED_NETLIST := $(BUILD_DIR)/synth_named.v
+REGISTER_NAMES := $(BUILD_DIR)/register_names.txt
+BLACK_BOX_LIBS := $(MACRO_LIBS) $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 PLACED_DEF := $(BUILD_DIR)/placed.def
 PLACED_NETLIST := $(BUILD_DIR)/placed.v
@@ -63,7 +66,7 @@ EQUIV_DIR := $(BUILD_DIR)/equiv
 export DESIGN THREADS BUILD_DIR PLATFORM_DIR RTL_FILES CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export SYNTH_DIR := $(BUILD_DIR)
 export SDC_FILE := $(SDC_FLOW)
-export SYNTH_NETLIST
+export SYNTH_NETLIST REGISTER_NAMES
 
 .PHONY: synth floorplan place early check-floorplan equiv picture clean
 
@@ -77,6 +80,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@echo "synthesis: $(words $(RTL_FILES)) RTL files into $@"
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD_DIR)/synth.log
 	@test -s $@
+
+# Name array registers as the RTL reading does
+# Synthesis names an array bit by element and bit (fetch_cell[1][8]), where the sign-off RTL check reads
+# the array as one vector (fetch_cell[8]) or as memory words. The layout keeps the synthesis names, so
+# that they cannot steer placement, and the ECO stage renames those registers last.
+$(NAMED_NETLIST) $(REGISTER_NAMES) &: $(SYNTH_NETLIST) $(RTL_FILES) scripts/register_names.py
+	python3 scripts/register_names.py --top $(DESIGN) --netlist $(SYNTH_NETLIST) --out $(NAMED_NETLIST) \
+	  --map $(REGISTER_NAMES) $(addprefix --lib ,$(BLACK_BOX_LIBS)) $(RTL_FILES)
+	@test -s $(NAMED_NETLIST)
 
 # Floorplan, scan flops, taps and power grid
 FLOW_SCRIPTS := $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl power_grid.tcl place.tcl scan_stitch.tcl)
@@ -132,7 +144,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
 	@test -s $@
 
 # Timing ECO on the routed design, then fill
-$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(ECO_REPAIR_HOOK)
+$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(ECO_REPAIR_HOOK) $(REGISTER_NAMES)
 	$(PNR_RUN) $(BUILD_DIR)/eco.log flow/eco.tcl
 	@test -s $@
 

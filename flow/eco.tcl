@@ -66,6 +66,38 @@ puts "eco: every supply pin is on a supply net"
 # The fillers carry only rails, but the router's own check runs once more on the finished design.
 drt::check_drc -output_file $build_dir/final_drc.rpt
 
+# Name array registers as the RTL reading does
+# Each line of the list holds a synthesis name and the reading's name. Only instance names change, and
+# only here, so the names play no part in placement or repair.
+set register_names [dict create]
+set input [open $::env(REGISTER_NAMES)]
+foreach line [split [read -nonewline $input] \n] {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  if {[llength $line] != 2} {
+    error "eco: cannot read '$line' in $::env(REGISTER_NAMES)"
+  }
+  dict set register_names [lindex $line 0] [lindex $line 1]
+}
+close $input
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(.*?)(\$_[A-Z0-9_]+_)?$} $name -> register suffix]} {
+    continue
+  }
+  if {[dict exists $register_names $register]} {
+    set new_name [string map {[ \\[ ] \\]} [dict get $register_names $register]]$suffix
+    $inst rename $new_name
+    incr renamed
+  }
+}
+if {$renamed != [dict size $register_names]} {
+  error "eco: renamed $renamed of [dict size $register_names] registers"
+}
+puts "eco: renamed $renamed registers to the RTL reading's names"
+
 # Save the finished design
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

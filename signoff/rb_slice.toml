@@ -8,9 +8,10 @@ design = "design.json"
 build = "build/flow"
 
 # Layout files
-# The router's database cannot be read by OpenROAD, so the layout checks read the finished DEF.
+# The router's database cannot be read by OpenROAD, so the layout checks read the finished DEF. The
+# netlist is synthesis's, with array registers named as the RTL reading names them (scripts/register_names.py).
 [files]
-synth = "$build/synth.v"
+synth = "$build/synth_named.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
@@ -136,14 +137,6 @@ reason = "register read data and error flag, held from before the acknowledge ri
 scheme = "synchroniser"
 from = ["core_ready*"]
 reason = "core reset status into the register clock"
-
-# Registers that the RTL check cannot pair
-# The check reads these unpacked arrays (the link engine's queues and result ports, the scheduler's
-# pointers and grants) as flat vectors, while synthesis names each element by both indices, so it pairs
-# none of them. make equiv proves the final netlist equal to the RTL with these registers included.
-[[retimed]]
-registers = ["u_link.*", "u_sched.*", "lr_cell*", "lr_next*", "fr_cell*"]
-reason = "unpacked arrays named by element in the netlist and flat in the RTL reading; the final netlist is proved equal to the RTL by make equiv"
 
 # Unread inputs
 [[allow]]
