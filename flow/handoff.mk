@@ -4,22 +4,28 @@
 HANDOFF_DB := $(FINAL_DB)
 HANDOFF_NETLIST := $(FINAL_NETLIST)
 HANDOFF_SPEF := $(FINAL_SPEF)
+HANDOFF_DEF := $(FINAL_DEF)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 export HANDOFF_DB HANDOFF_SPEF HANDOFF_DIR
-
-# Constraints of both modes and every file that they source from constraints/
-HANDOFF_MODES := func shift
-sourced_sdc = $(foreach name,$(1),$(name) \
-  $(call sourced_sdc,$(shell sed -n 's/^[[:space:]]*source .*[[:space:]]\([A-Za-z0-9_]*\.sdc\)\]*[[:space:]]*$$/\1/p' constraints/$(name))))
-HANDOFF_SDC := $(sort $(call sourced_sdc,$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)))
 
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_SLOW_LIB := $(HANDOFF_DIR)/$(DESIGN)_slow.lib
 HANDOFF_FAST_LIB := $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+HANDOFF_FIGURES := $(HANDOFF_DIR)/$(DESIGN)_figures.txt
 ABSTRACT_INPUTS := $(HANDOFF_DB) flow/abstract.tcl flow/settings.tcl $(SDC_FILES)
 
-.PHONY: abstract handoff
+# Stand-alone constraints of both modes
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC_WORK := $(BUILD_DIR)/handoff_sdc
+HANDOFF_SDC_INPUTS := $(HANDOFF_DB) flow/handoff_sdc.tcl flow/settings.tcl $(SDC_FILES)
+HANDOFF_SDC_MEASURED := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode)_slow.slack $(HANDOFF_SDC_WORK)/$(mode)_fast.slack)
+HANDOFF_SDC_CHECKED := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode)_slow.checked $(HANDOFF_SDC_WORK)/$(mode)_fast.checked)
+.SECONDARY: $(HANDOFF_SDC_MEASURED) $(HANDOFF_SDC_CHECKED)
+
+.PHONY: abstract handoff-sdc check-handoff-sdc check-abstract check-lef handoff
 abstract: $(HANDOFF_LEF) $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB)
+handoff-sdc: $(HANDOFF_SDC)
 
 # Write the LEF with the slow model, and the fast model alone
 # Each corner has a session of its own, with only its libraries loaded.
@@ -34,25 +40,73 @@ $(HANDOFF_FAST_LIB): $(ABSTRACT_INPUTS)
 	HANDOFF_CORNER=fast $(PNR_RUN) $(BUILD_DIR)/abstract_fast.log flow/abstract.tcl
 	@test -s $@
 
+# Time each mode at each corner under the sourced constraints
+$(HANDOFF_SDC_WORK)/%_slow.slack: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	HANDOFF_SDC_STEP=measure HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=slow \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/measure_$*_slow.log flow/handoff_sdc.tcl
+	@test -s $@
+
+$(HANDOFF_SDC_WORK)/%_fast.slack: $(HANDOFF_SDC_INPUTS)
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	HANDOFF_SDC_STEP=measure HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=fast \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/measure_$*_fast.log flow/handoff_sdc.tcl
+	@test -s $@
+
+# Write each mode's constraints with the reference arrivals as numbers
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SDC_WORK)/%_slow.slack $(HANDOFF_SDC_WORK)/%_fast.slack
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_SDC_STEP=write HANDOFF_SDC_MODE=$* $(PNR_RUN) $(HANDOFF_SDC_WORK)/write_$*.log flow/handoff_sdc.tcl
+	@test -s $@
+
+# Read each written file back and compare the slack
+$(HANDOFF_SDC_WORK)/%_slow.checked: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+	HANDOFF_SDC_STEP=check HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=slow \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/check_$*_slow.log flow/handoff_sdc.tcl
+	@grep -q '^handoff_sdc: PASS' $(HANDOFF_SDC_WORK)/check_$*_slow.log
+	@touch $@
+
+$(HANDOFF_SDC_WORK)/%_fast.checked: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+	HANDOFF_SDC_STEP=check HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=fast \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/check_$*_fast.log flow/handoff_sdc.tcl
+	@grep -q '^handoff_sdc: PASS' $(HANDOFF_SDC_WORK)/check_$*_fast.log
+	@touch $@
+
+check-handoff-sdc: $(HANDOFF_SDC_CHECKED)
+	@echo "check-handoff-sdc: both modes read back within 1 ps at both corners"
+
+# Compare the timing models with the block, and write the figures
+check-abstract: $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) $(HANDOFF_DB)
+	python3 scripts/check_abstract.py --tool $(PNR_TOOL) --threads $(THREADS) --db $(HANDOFF_DB) \
+	  --spef $(HANDOFF_SPEF) --netlist $(HANDOFF_NETLIST) --def $(HANDOFF_DEF) --sdc constraints/$(DESIGN)_func.sdc \
+	  --model slow $(HANDOFF_SLOW_LIB) --model fast $(HANDOFF_FAST_LIB) --work $(BUILD_DIR)/abstract_check \
+	  --figures $(HANDOFF_FIGURES) 2>&1 | tee $(BUILD_DIR)/abstract_check.log
+
+# Compare the LEF with the finished DEF
+check-lef: $(HANDOFF_LEF) $(HANDOFF_DB)
+	python3 scripts/check_lef.py --lef $(HANDOFF_LEF) --def $(HANDOFF_DEF) 2>&1 | tee $(BUILD_DIR)/lef_check.log
+
 # Gather every view
 # The Gray bus report is made afresh each time, since its run takes about a minute.
-handoff: $(HANDOFF_DB) gds abstract gray-report
+handoff: $(HANDOFF_DB) gds abstract gray-report $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN).spef
-	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/$(DESIGN)_gray_report.txt
 
-# Fail on a missing or empty view, or on a helper that the constraints source from outside
+# Run the three checks, and fail if any fails or cannot run
+	@failed=""; \
+	for target in check-handoff-sdc check-abstract check-lef; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi
+
+# Fail on a missing or empty view
 	@missing=""; \
 	for name in $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
-	  $(HANDOFF_SDC) $(DESIGN)_gray_report.txt; do \
+	  $(notdir $(HANDOFF_SDC)) $(DESIGN)_gray_report.txt $(DESIGN)_figures.txt; do \
 	  [ -s $(HANDOFF_DIR)/$$name ] || missing="$$missing $$name"; \
-	done; \
-	for helper in $$(sed -n 's/^[[:space:]]*source[[:space:]]\+\(\/[^[:space:]]*\)[[:space:]]*$$/\1/p' \
-	  $(addprefix constraints/,$(HANDOFF_SDC))); do \
-	  [ -s $$helper ] || missing="$$missing $$helper"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, missing or empty:$$missing"; exit 1; fi
 	@echo "handoff: wrote $(HANDOFF_DIR) from $(HANDOFF_DB)"
