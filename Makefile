@@ -128,6 +128,13 @@ clean:
 picture-small: $(BUILD_DIR)/placed.png
 	convert $< -resize 600x $(BUILD_DIR)/placed_small.png
 
+# Picture of the units, macros and clock pins of the finished layout
+# It reads final.def as it stands, so that drawing it never reruns a layout stage.
+.PHONY: picture-units
+picture-units: scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(FINAL_DEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --svg $(BUILD_DIR)/units.svg --png $(BUILD_DIR)/units.png
+
 # Clock tree, hold repair and routing
 
 .PHONY: cts route final
