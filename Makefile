@@ -111,8 +111,12 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 # Equivalence of the last netlist of the flow, after the timing ECO and fill, to the RTL
+# The check pairs registers through the synthesis stages' names, so it reads the finished netlist with
+# the array registers' synthesis names given back. Nothing but those instance names differs.
+EQUIV_NETLIST := $(BUILD_DIR)/final_synthesis_names.v
 equiv: $(FINAL_DB)
-	$(EQUIV_RUN) $(FINAL_NETLIST) $(EQUIV_DIR)
+	python3 scripts/register_names.py --netlist $(FINAL_NETLIST) --restore $(REGISTER_NAMES) --out $(EQUIV_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN_ARGS ?=
