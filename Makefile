@@ -186,7 +186,7 @@ CHECK_DIR ?= $(BUILD_DIR)/checks
 GRAY_REPORT := $(BUILD_DIR)/gray_report.txt
 FINAL_DEF := $(BUILD_DIR)/final.def
 FINAL_SPEF := $(BUILD_DIR)/final.spef
-SCAN_CHAINS := $(BUILD_DIR)/chains.txt
+SCAN_CHAINS := $(BUILD_DIR)/final_chains.txt
 export GRAY_REPORT FINAL_DB FINAL_SPEF CHECK_DIR
 
 # Gray pointer buses at both corners

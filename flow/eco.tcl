@@ -98,6 +98,26 @@ if {$renamed != [dict size $register_names]} {
 }
 puts "eco: renamed $renamed registers to the RTL reading's names"
 
+# Write the chain list with the finished names
+set input [open [file join $build_dir chains.txt]]
+set output [open [file join $build_dir final_chains.txt] w]
+set links 0
+foreach line [split [read -nonewline $input] \n] {
+  lassign [split $line] chain position name
+  regexp {^(.*?)(\$_[A-Z0-9_]+_)?$} [string map {\\ {}} $name] -> register suffix
+  if {[dict exists $register_names $register]} {
+    set name [string map {[ \\[ ] \\]} [dict get $register_names $register]]$suffix
+  }
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    error "eco: chain $chain link $position, $name, is not in the design"
+  }
+  puts $output "$chain $position $name"
+  incr links
+}
+close $input
+close $output
+puts "eco: $links chain links in [file join $build_dir final_chains.txt]"
+
 # Save the finished design
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
