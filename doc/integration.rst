@@ -9,25 +9,49 @@ the figures behind the budgets are in the Hypericum-RB specification.
 Pins
 ----
 
+Signal pins sit on the west, east and south edges, on M4 on the west and east edges and on M5
+on the south edge. Each lane's or port's upper half of the bus comes first, then its clock or
+control pins, then its lower half. The north edge has no pins.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, in order
-   * - West
-     - ``rx_clk<i>``, ``rx_rst_n<i>``, ``rx_data<i>[127:0]``, ``rx_marker<i>`` for lane 0 at
-       the north to lane 3 at the south
-   * - East
-     - ``tp_data<p>[127:0]``, ``tp_valid<p>``, ``tp_last<p>``, ``tp_ready<p>`` for port 0 at
-       the north to port 7 at the south
-   * - South
-     - ``core_clk`` and ``core_rst_n`` at the west end, then ``scan_en``, ``scan_in[20:0]``,
-       ``scan_out[20:0]``, then the register port at the centre
+   * - West, north to south
+     - For lane 0 at the north to lane 3 at the south: ``rx_data<i>[127:64]``, ``rx_clk<i>``,
+       ``rx_rst_n<i>``, ``rx_marker<i>``, ``rx_data<i>[63:0]``
+   * - East, north to south
+     - For port 0 at the north to port 7 at the south: ``tp_data<p>[127:64]``,
+       ``tp_valid<p>``, ``tp_last<p>``, ``tp_ready<p>``, ``tp_data<p>[63:0]``
+   * - South, west to east
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[0:20]``, ``scan_out[0:20]``,
+       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[11:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]``
    * - M9 straps
-     - VDD and VSS
+     - VDD and VSS, running north to south over the whole core
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 5 fF. Keep
 the top's drivers and loads at or inside these.
+
+The clocks enter at these points of the finished layout (run r12), in um from the die's
+southwest corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Edge and layer
+     - Position (x, y)
+   * - ``core_clk``
+     - South, M5
+     - (4.140, 0)
+   * - ``reg_clk``
+     - South, M5
+     - (115.548, 0)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - West, M4
+     - (0, 193.452), (0, 138.924), (0, 84.396), (0, 29.868)
 
 Clocks
 ------
@@ -54,10 +78,46 @@ Clocks
      - Configuration clock
 
 The clocks are asynchronous to each other. Inside the block each clock has at most 380 ps
-of insertion delay and 60 ps of skew, and the timing abstract gives the insertion delay at
-each clock pin. Port budgets count from the mean clock arrival at the block's port registers.
-Balance the top's clock to each block pin against that insertion delay, so that the
-block's port registers and the top's registers that face them share one mean arrival.
+of insertion delay and 60 ps of skew. The finished layout (run r12) gives these insertion
+delays from the clock pin to the register clock pins, without derates. The macros' clock pins
+and the clock gates are left out of the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``core_clk``
+     - 30,813
+     - 252.3 / 266.9 / 293.8
+     - 171.0 / 182.6 / 203.2
+   * - ``rx_clk0``
+     - 1,171
+     - 103.8 / 110.4 / 116.6
+     - 65.1 / 70.0 / 74.0
+   * - ``rx_clk1``
+     - 1,171
+     - 118.8 / 125.1 / 131.7
+     - 75.9 / 80.2 / 85.1
+   * - ``rx_clk2``
+     - 1,171
+     - 96.3 / 102.3 / 108.2
+     - 61.9 / 65.6 / 69.6
+   * - ``rx_clk3``
+     - 1,171
+     - 159.0 / 168.4 / 176.9
+     - 106.7 / 112.9 / 120.9
+   * - ``reg_clk``
+     - 70
+     - 121.6 / 125.0 / 128.6
+     - 82.8 / 85.6 / 88.4
+
+Port budgets count from the mean clock arrival at the block's registers. Balance the top's
+clock to each block pin against the mean insertion delay, so that the block's port registers
+and the top's registers that face them share one mean arrival. ``make handoff`` writes these
+figures afresh into ``rb_slice_figures.txt``.
 
 Budgets
 -------
@@ -80,6 +140,46 @@ Budgets
      - 5 ns in and out, to ``reg_clk``
    * - Every crossing into the block
      - None. All crossings are inside the block
+
+The stand-alone constraints resolve each budget's reference to the arrival, with 5% derates,
+at one register of the clock near its mean arrival. Budget the top's side of each interface
+against this latency at the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - SS early / late (ps)
+     - FF early / late (ps)
+   * - Lane 0 inputs
+     - ``rx_clk0``
+     - 99.8 / 120.3
+     - 64.0 / 75.9
+   * - Lane 1 inputs
+     - ``rx_clk1``
+     - 115.5 / 136.3
+     - 74.7 / 87.0
+   * - Lane 2 inputs
+     - ``rx_clk2``
+     - 92.7 / 112.4
+     - 59.9 / 71.4
+   * - Lane 3 inputs
+     - ``rx_clk3``
+     - 156.7 / 183.2
+     - 102.7 / 119.1
+   * - Tool-port outputs, ``tp_ready``, scan ports of chains 0 to 15
+     - ``core_clk``
+     - 253.0 / 293.9
+     - 171.2 / 197.5
+   * - Register port inputs and outputs, scan port of chain 20
+     - ``reg_clk``
+     - 115.7 / 134.1
+     - 78.8 / 90.8
+
+An input budget adds the late arrival to its ``-max`` delay and the early arrival to its
+``-min`` delay. An output budget subtracts the early arrival from ``-max`` and the late one
+from ``-min``. The scan ports of chains 16 to 19 take their lane's figures.
 
 Resets
 ------
@@ -104,19 +204,40 @@ After ``core_rst_n`` rises, the counter clear takes 64 ``core_clk`` cycles and t
 packet waits for a marker on every lane. Register accesses made while the core is in reset
 complete with ``reg_error``.
 
+Scan
+----
+
+The block has 21 scan chains, each within one clock domain: chains 0 to 15 on ``core_clk``,
+16 to 19 on ``rx_clk0`` to ``rx_clk3`` and 20 on ``reg_clk``. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold 1,924 or 1,925 registers, chains 16 to
+19 hold 1,170 and chain 20 holds 69. Hook them up as follows:
+
+- Tie ``scan_en`` low in functional mode. In shift mode hold it high for the whole load and
+  unload, with every clock at 100 MHz from the tester.
+- Drive each ``scan_in[n]`` and sample each ``scan_out[n]`` on the rising edge of the chain's
+  own clock. The budgets give each scan port a quarter of its clock's period.
+- Hold every reset pin high while shifting, as ``make scan-sim`` does when it shifts a pattern
+  through every chain of the finished netlist. Shift with a reset pin low was not simulated.
+
 What the top provides
 ---------------------
 
-- ``core_clk`` at the southwest corner, with the top's tree balanced to the block's insertion
-  delay, and the lane and register clocks at their pins.
-- Power on the block's M9 straps. The block keeps its static IR drop within 2.5% of the supply
-  on each rail, measured from its M9 pins. The drop in the top's grid adds to this, so the
-  chip's budget must leave the block its 2.5%.
+- ``core_clk`` at its south pin near the southwest corner, with the top's tree balanced to the
+  block's mean insertion delay, and the lane and register clocks at their pins.
+- Power on the block's M9 straps. These are 1.6 um wide, at a 10.8 um pitch for each net,
+  with VDD and VSS alternating, and run north to south over the core. Join every strap: the
+  block's static drop was measured with each strap fed.
+- The drop budget. The specification allows 2.5% of the supply on each rail. The block's own
+  drop from its M9 pins to its cells is 1.93% on VDD and 1.39% on VSS in the sign-off ir check
+  of run r12, so the top's grid and bumps may add at most 0.57% on VDD and 1.11% on VSS at
+  the block's straps. The macros' power is an estimate from the specification (6 mW per
+  256x256 macro and 2 mW per smaller macro), since they have no power view.
 - No top-level signal routing over the block on M1 to M7, and no top power straps on M8 and
-  M9 other than those that join the block's.
-- ``scan_en`` at 0 in functional mode. In scan shift every clock runs at 100 MHz from the
-  tester, and the block's 21 chains stay within their domains: 0 to 15 on ``core_clk``, 16 to
-  19 on ``rx_clk0`` to ``rx_clk3`` and 20 on ``reg_clk``.
+  M9 other than those that join the block's. The block routes signals on M1 to M7 and uses M8
+  and M9 for its supply mesh. The LEF blocks M1 to M9 over the whole outline, with the M9
+  straps as the only pins there.
+- No keep-out around the block beyond the pins' own access. The pins sit on the die edge, so
+  leave the top's routing room to reach them on M4 (west and east) and M5 (south).
 - Each lane's PHY marks the lane every 4,096 words, on all four lanes of a slice at the same
   word.
 
@@ -148,8 +269,8 @@ one set of extraction rules.
      - 150 ps for every bus
 
 The core clock's latency does not enter the spread, since the two clocks are asynchronous.
-The target fails on a miss, and when a bit or a corner cannot be timed. On the first routed
-layout the buses gave:
+The target fails on a miss, and when a bit or a corner cannot be timed. The finished layout
+(run r12) gives, as delivered in ``rb_slice_gray_report.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -158,26 +279,27 @@ layout the buses gave:
      - Worst delay, SS / FF (ps)
      - Spread, SS / FF (ps)
    * - 0
-     - 194.9 / 91.9
-     - 21.2 / 9.8
+     - 196.6 / 92.7
+     - 28.2 / 13.1
    * - 1
-     - 195.4 / 92.6
-     - 21.5 / 10.6
+     - 196.7 / 93.2
+     - 22.9 / 11.2
    * - 2
-     - 189.0 / 89.3
-     - 22.0 / 10.6
+     - 190.6 / 90.2
+     - 21.0 / 10.3
    * - 3
-     - 196.1 / 92.4
-     - 25.9 / 12.1
+     - 195.6 / 92.1
+     - 22.3 / 10.3
 
 Hand-off views
 --------------
 
-You build every view of the block with ``make handoff``. It takes the last database of the flow,
-merges the GDS and writes the LEF and both timing models where they are out of date, makes the
-Gray bus report afresh (about a minute), and copies the rest. Everything lands in
-``build/flow/handoff/``. The target fails if any view is missing or empty, or if a file that the
-constraints source is missing, and it ends with a list of the files and their sizes.
+You build every view of the block with ``make handoff``. It takes the finished database of the
+flow, merges the GDS, writes the LEF, both timing models and both modes' constraints, makes the
+Gray bus report afresh, copies the netlist and parasitics, and runs three checks that compare
+the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
+check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
+files and their sizes. The figures in these notes come from the views of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +310,24 @@ constraints source is missing, and it ends with a list of the files and their si
      - Corner
    * - ``rb_slice.gds``
      - Layout of the block. The SRAM and register file macros are empty cells of the same name
-     - GDS merge of the last DEF with the cell layouts (``make gds``)
+     - GDS merge of the finished DEF with the cell layouts (``make gds``)
      -
    * - ``rb_slice.lef``
-     - Outline, signal pins on M4 and M5 at the edges, VDD and VSS on the M9 straps, and every
-       layer that the block uses blocked over the whole outline
-     - Abstract written by the router from the last database
+     - Outline, signal pins on M4 and M5 at the edges, VDD and VSS on the M9 straps, and M1 to
+       M9 blocked over the whole outline
+     - Abstract written by the router from the finished database
      -
    * - ``rb_slice_slow.lib``
      - Timing model of the functional mode, one cell ``rb_slice`` in library ``rb_slice_slow``
-     - Timing model written by the router from the last database, its SPEF and
-       ``rb_slice_func.sdc``
+     - Timing model written by the router from the finished database, its SPEF and the
+       functional constraints without the input driving cell
      - SS cells, typical macros
    * - ``rb_slice_fast.lib``
      - The same in library ``rb_slice_fast``
      - As for the slow model, in a session of its own
      - FF cells, typical macros
    * - ``rb_slice.v``
-     - Netlist of the last stage, scan chains stitched
+     - Netlist of the finished design, scan chains stitched
      - Written by the router with the database
      -
    * - ``rb_slice.spef``
@@ -213,30 +335,50 @@ constraints source is missing, and it ends with a list of the files and their si
      - One extraction with the platform's rules
      - Both, since the platform has one set of rules
    * - ``rb_slice_func.sdc``, ``rb_slice_shift.sdc``
-     - Constraints of the functional and the scan shift mode
-     - Copied from ``constraints/``
-     - Both
-   * - ``rb_slice_clocks.sdc``, ``rb_slice_ports.sdc``, ``rb_slice_crossings.sdc``
-     - Clocks, port budgets and crossings, which both mode files source
-     - Copied from ``constraints/``
+     - Stand-alone constraints of the functional and the scan shift mode
+     - Written by the timer from the finished database (see below)
      - Both
    * - ``rb_slice_gray_report.txt``
      - Gray bus report
      - ``make gray-report``
+     -
+   * - ``rb_slice_figures.txt``
+     - Insertion delays, budget latencies and pin order
+     - The abstract check
      - Both
 
-Read the mode files from the hand-off folder, because they source the other three from their own
-folder. ``rb_slice_ports.sdc`` also sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
-so your timing session must find it at that path.
+Constraints
+~~~~~~~~~~~
+
+Each mode's file stands alone. It sources nothing, and every clock, uncertainty, derate, case
+analysis, exception and port budget is written out with its value. The project's constraints
+count each budget from the clock's arrival at the block's registers. The hand-off files give
+that arrival as a number instead, read from the finished, extracted design at one register
+near the clock's mean arrival: the slow corner's late or early arrival for each ``-max`` delay
+and the fast corner's for each ``-min`` delay, each corner in a session of its own. The file's
+header names the database, the SPEF and each reference register with its arrivals.
+
+After writing, ``make handoff`` reads each file back into a fresh session at each corner and
+compares the worst setup and hold slack of every port group and clock with the project's own
+constraints. It fails past 1 ps. A number cannot carry the clock reconvergence credit that
+the timer gives between a reference register and a launching register, so the outputs read 8
+to 18 ps more pessimistic with the hand-off file when that credit is on. The check compares
+with the credit off, where the two agree to 0.01 ps.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session that has only its own corner's cell libraries loaded.
 With both corners loaded, the fast model would take the slow clock-to-output and hide hold
-misses at the top. The models are written without the input driving cell of
-``rb_slice_ports.sdc``, since a driver on the clock pins would be counted into every arc. The
-arcs therefore start at the block's pins, and your own drivers are timed at the top. The
-block's derates (5% on cells and wires, 10% on the macros) are inside the arcs, so do not derate
-the ``rb_slice`` cell again. Clock-to-output arcs and the input checks count from the clock pin,
-so they include the block's insertion delay.
+misses at the top. The models are written without the input driving cell, since a driver on the
+clock pins would be counted into every arc. The arcs therefore start at the block's pins, and
+your own drivers are timed at the top.
+
+The setup and hold tables hold the block's derates (5% on cells and wires, 10% on the macros).
+The clock-to-output tables do not. Derate the ``rb_slice`` cell's delays as you derate any
+cell (5% early and late), which leaves the setup and hold tables untouched, since a derate
+does not apply to a timing check. Clock-to-output arcs and the input checks count from the
+clock pin, so they include the block's insertion delay.
 
 The models hold ``scan_en`` at 0 and describe the functional mode only. For the shift mode, time
 the block flat from ``rb_slice.v``, ``rb_slice.spef`` and ``rb_slice_shift.sdc``. The reset pins
@@ -244,56 +386,87 @@ the block flat from ``rb_slice.v``, ``rb_slice.spef`` and ``rb_slice_shift.sdc``
 models. Inside the block they are bounded by a maximum delay that ignores clock latency, which a
 model cannot hold. Time them at the top as asynchronous inputs, as the Resets section requires.
 
-The macros have a typical view only. No port arc of either model passes through a macro, since
-every port path starts or ends at a register, so the port figures below come from each corner's
-cell libraries. The typical view enters the models only through the load of the macros' clock
-pins on the trees, and it sets the block's own timing of the macros under the 10% derate. The
-figures below are read at a clock slew of 0 ps and, for outputs, a load of 5 fF, from the
-models of run r08.
+``make handoff`` compares each model with the block. At each corner it times the block (finished
+netlist, SPEF, functional constraints, without clock reconvergence credit, which the model
+cannot hold) and a one-instance top of the model under the same port constraints and the
+cells' 5% derates, and compares the worst setup and hold slack of each port group. The model
+may read up to 10 ps worse or 2 ps better than the block:
+
+- Worse, because the top's driver charges the model pin's whole capacitance, where the
+  extracted port net shields part of it. On the longest lane 3 input net (21.8 fF) the driver
+  takes 39.2 ps into the pin against 31.7 ps into the net at SS, 7.9 ps more with the late
+  derate, and the slower slew moves the setup arc by about 1 ps more.
+- Better only by the error of interpolating the tables and the drive of the clock pins, each
+  under 1 ps.
+
+Run r12's models gave, as model minus block (ps):
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
-     - Slow (ps)
-     - Fast (ps)
-     - Rests on the typical macro view
-   * - ``core_clk`` insertion delay, early to late
-     - 259.9 to 297.6
-     - 176.2 to 211.1
-     - Macro clock pin load only
-   * - ``rx_clk0`` insertion delay, early to late
-     - 90.1 to 102.0
-     - 58.3 to 66.2
-     - No
-   * - ``reg_clk`` insertion delay, early to late
-     - 116.6 to 123.4
-     - 82.8 to 89.5
-     - No
-   * - ``tp_data<p>`` from ``core_clk``, latest late clock-to-output
-     - 595.0
-     - 360.5
-     - No
-   * - ``tp_data<p>`` from ``core_clk``, earliest early clock-to-output
-     - 384.0
-     - 242.1
-     - No
-   * - ``rx_data0`` setup to ``rx_clk0``, worst bit
-     - -26.0
-     - -25.5
-     - No
-   * - ``rx_data0`` hold to ``rx_clk0``, worst bit
-     - 92.0
-     - 60.8
-     - No
-   * - ``tp_ready<p>`` setup to ``core_clk``, worst port
-     - 58.0
-     - 25.2
-     - No
-   * - ``tp_ready<p>`` hold to ``core_clk``, worst port
-     - 186.3
-     - 134.8
-     - No
+   * - Port group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Lane 0 to 2 inputs, largest
+     - +0.28
+     - -0.44
+     - +0.34
+     - -0.49
+   * - Lane 3 inputs
+     - -8.16
+     - -0.16
+     - -5.58
+     - -0.09
+   * - Tool-port outputs
+     - -0.61
+     - +0.07
+     - -0.13
+     - -0.10
+   * - ``tp_ready``
+     - +0.11
+     - -0.16
+     - +0.06
+     - -0.11
+   * - Register inputs
+     - -0.02
+     - -0.05
+     - +0.01
+     - -0.09
+   * - Register outputs
+     - -0.84
+     - +0.16
+     - -0.25
+     - -0.00
+   * - Scan inputs
+     - +0.12
+     - -0.20
+     - +0.06
+     - -0.18
+   * - Scan outputs
+     - -0.52
+     - +0.06
+     - -0.13
+     - -0.10
 
-The lane inputs' setup is about the same at both corners. At the fast corner the lane clock's
-insertion delay shrinks by about as much as the input buffer and the register's setup time do.
+A slow model written from the placed database, which has no clock tree and no parasitics,
+failed the comparison on 17 of the 20 port groups at SS (run r12 lists the excerpt).
+
+The LEF is compared with the finished DEF: the outline, the pin names, each pin's layer, side
+and shape, and a blockage on each of M1 to M7 over the whole outline. It fails on any
+difference. A LEF with one pin moved, one with a pin on another edge and one without its M5
+blockage each failed it.
+
+What the views rest on
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have a typical view only. No port arc of either model passes through a macro,
+since every port path starts or ends at a register, so the port figures come from each
+corner's cell libraries. The typical view enters the models only through the load of the
+macros' clock pins on the trees, and it sets the block's own timing of the macros under the
+10% derate. These figures are therefore estimates: the block's timing through the macros,
+the macros' share of the power and of the IR drop, and the insertion delay of ``core_clk``,
+whose tree drives the macros' clock pins. Every other figure in these notes comes from the
+finished layout with the corner's own cell libraries and the platform's one set of extraction
+rules.
