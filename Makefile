@@ -247,15 +247,17 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 
 # Sign-off of the routed block
 # A whole run at this size needs most of the machine's memory, so it runs on two cores by default.
-# The own checks run after it, whatever its verdict, and either failing fails the target.
-# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv with the run's figures.
+# The own checks and the hand-off views follow it, whatever its verdict, and any failing fails the target.
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv with the run's figures, and
+# SIGNOFF_ARGS="--release --out build/release" for the release run.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 signoff: final gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; exit 1; fi
+	$(MAKE) --no-print-directory handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run, an own check or the hand-off failed"; exit 1; fi
 
 # Hand-off views
 include flow/handoff.mk
