@@ -84,3 +84,11 @@ Open
 
 The branch lands once the finished layout meets setup again. The tool-port path needs its
 margin back ahead of routing, not only from the routed repair.
+
+Outcome
+-------
+
+The branch did not land. Run r12 reached the same names another way: synthesis and the layout
+keep the synthesis names, a script maps each array register to the reading's name, and the ECO
+stage renames those 2,356 instances last. The layout then comes out exactly as in run r10, and
+the RTL check passes without the ``[[retimed]]`` entry.
