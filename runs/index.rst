@@ -121,6 +121,20 @@ judged there.
      - 0
      - not run
      - 764,835 instances; rtl check passes without the array entry
+   * - :doc:`r12_whole_signoff`
+     - 008ce6c
+     - whole sign-off run, SIGNOFF PASS
+     - +15.7 (sign-off)
+     - 0
+     - +8.6 FF (sign-off)
+     - 0
+     - 0 on 304 of 713 windows
+     - die 309.80 x 222.48 um, 69.6%, 137,958 cells
+
+The units of the finished layout of run r12 (``units.png``, made with ``make picture-units``):
+
+.. image:: units.png
+   :alt: Units, macros and clock pins of the finished layout of run r12
 
 The finished layout of run r10 (``final.png``, made with ``make picture PICTURE_STAGE=final``
 and scaled to 600 pixels with ImageMagick):
