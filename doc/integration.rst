@@ -451,7 +451,7 @@ Run r12's models gave, as model minus block (ps):
      - -0.10
 
 A slow model written from the placed database, which has no clock tree and no parasitics,
-failed the comparison on 17 of the 20 port groups at SS (run r12 lists the excerpt).
+failed the comparison on 17 of the 20 port groups at SS (run r13 lists the excerpt).
 
 The LEF is compared with the finished DEF: the outline, the pin names, each pin's layer, side
 and shape, and a blockage on each of M1 to M7 over the whole outline. It fails on any
