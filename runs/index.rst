@@ -130,6 +130,15 @@ judged there.
      - 0
      - 0 on 304 of 713 windows
      - die 309.80 x 222.48 um, 69.6%, 137,958 cells
+   * - :doc:`r13_handoff_and_release`
+     - 64aa055
+     - hand-off checks and release run, SIGNOFF PASS
+     - +15.7 (sign-off)
+     - 0
+     - +8.6 FF (sign-off)
+     - 0
+     - 0 on 143 windows
+     - as r12; tagged release-1.0
 
 The units of the finished layout of run r12 (``units.png``, made with ``make picture-units``):
 

@@ -78,5 +78,58 @@ blockage each failed:
 Release 1.0
 -----------
 
-The release run, ``make signoff SIGNOFF_ARGS="--release --out build/release"`` on a clean clone
-of commit 64aa055, had not ended when this record was written.
+The release run was ``make signoff SIGNOFF_ARGS="--release --out build/release" SIGNOFF_JOBS=4
+THREADS=8`` on a clean clone of commit 64aa055, with an empty HOME and a build folder that
+started empty. It rebuilt the design from synthesis (the same finished DEF, SHA-256 2942ca5a...,
+as run r12), ran every check with the release bars in 5,583 s on four cores, then the own checks
+and ``make handoff``, and ended with exit 0 after 6,850 s in all.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 206 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  rtl          6 of 6 items passed, 899 s
+   PASS  crossings    12 of 12 items passed, 1219 s
+   PASS  lvs          7 of 7 items passed, 1292 s
+   PASS  bench        19 of 19 items passed, 1535 s
+   PASS  power        8 of 8 items passed, 2526 s
+   PASS  macros       15 of 15 items passed, 2526 s
+   PASS  electrical   13 of 13 items passed, 2568 s
+   PASS  parasitics   3 of 3 items passed, 2571 s
+   PASS  slack        36 of 36 items passed, 2578 s
+   PASS  corners      11 of 11 items passed, 2578 s
+   PASS  gatesim      22 of 22 items passed, 2618 s
+   PASS  ir           2 of 2 items passed, 2872 s
+   PASS  exceptions   3 of 3 items passed, 4643 s
+   PASS  constrained  19 of 19 items passed, 4644 s
+   PASS  clocks       40 of 40 items passed, 4644 s
+   PASS  sdc          27 of 27 items passed, 4645 s
+   PASS  drc          3 of 3 items passed, 4658 s
+   PASS  routing      6 of 6 items passed, 5209 s
+   PASS  mutants      2 of 2 items passed, 5583 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv`` and found all 16 within
+2%; the figures are those of run r12 in every digit. After it:
+
+.. code-block:: text
+
+   own-checks: all five passed
+   abstract: PASS, every port group from 2.0 ps better to 10.0 ps worse than the block at the slow and fast corners
+   lef: PASS, build/flow/handoff/rb_slice.lef matches build/flow/final.def and blocks M1 to M7
+   handoff: wrote build/flow/handoff from build/flow/final.odb
+
+Commit 64aa055 is tagged ``release-1.0``.

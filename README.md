@@ -20,8 +20,15 @@ names carry no unit take the unit of most of their neighbours. The routed layout
 
 ## Release
 
-Release 1.0 is not yet made. Its run, `make signoff SIGNOFF_ARGS="--release --out build/release"` on a clean
-clone of commit 64aa055, had not ended when this README was written.
+**Release 1.0** is commit 64aa055 (tag `release-1.0`). Its release run, `make signoff
+SIGNOFF_ARGS="--release --out build/release"` on a clean clone of that commit with an empty
+HOME, rebuilt everything from synthesis and gave **SIGNOFF PASS** under the release bars (29
+checks passed, nothing open, `record` within 2% of `runs/signoff.csv`), then passed the own
+checks and built and checked the hand-off views (run r13). Its figures are those of the table
+below, equal in every digit to the whole run r12. The hand-off views (GDS, LEF, SS and FF
+timing models, netlist, SPEF, stand-alone constraints for `func` and `shift`, the Gray bus
+report and the figures) come from `make handoff`, and `doc/integration.rst` tells the chip top
+how to use them. What is open or weak is listed below.
 
 ## Targets and results
 
