@@ -5,8 +5,10 @@ The plan was read case by case against the requirements. Each concrete case was 
 through the plan step by step: areas and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own hazards. Each
 row below is a fault that could be shown with its failing case. The first ten rows come from
-the first reading. Rows 11 to 15 come from a second reading of the fixed plan. Every fix is
-in the specification.
+the first reading. Rows 11 to 15 come from a second reading of the fixed plan. Rows 16 to 21
+come from a reading of the clock gating plan of release 1.1, by a reader new to the plan, with
+the concrete cases of a slot read while its enable changes, a core reset in mid-cell, the
+shift mode and the tree's balance. Every fix is in the specification.
 
 A run named in the last column is a run of the self-checking testbench (``workload``,
 ``lanes_ppm``, ``resets``, ``resets_together``, ``congestion``, ``lane_errors``,
@@ -174,3 +176,56 @@ which checks the rule but not the RTL.
      - ``CELL_BITS`` stays 512. The sizing rule does not pick a width on instance count
        alone.
      - Trial synthesis record, run r01 (114,849 cells at 512 bits).
+   * - 16
+     - The tree with 352 gates of 64 flops each. A gate's 64 flops of one slot lie over 150 to
+       320 um of the port, mixed with the other slots, and ``ICGx1_ASAP7_75t_R`` cannot drive
+       them, so the builder puts a tree of buffers behind every gate. In the routed trial
+       ``core_clk`` took 305 to 380 ps with 75 ps of skew at SS, against 380 ps and 60 ps.
+     - High
+     - One gate for each enable in the RTL, and the tree builder copies each gate into the sink
+       clusters that it forms, so that each copy drives one cluster as a leaf buffer would.
+     - The own clock report on the routed layout at SS and FF, over gated and ungated flops and
+       macro clock pins, and the sign-off ``clocks`` and ``electrical`` groups (run r14).
+   * - 17
+     - The enable of a port slot, ``read_due[4] & fill_slot[s]``, to gates that the builder
+       clocks 163 to 190 ps before the slot's flops, with a gate setup of 55 to 80 ps at SS.
+       After the tree it was the worst setup endpoint, at -213 ps.
+     - Medium
+     - The slot enable is a flop, loaded a cycle ahead from ``read_due[3]`` and ``fill_slot``.
+       Every other enable is a flop or one gate from flops, the resets of ``cls_data`` and
+       ``bw_data`` leave their enables, and a gate's copies lead their flops by the gate's own
+       delay.
+     - The port's ``a_slot_fill`` assertion in every testbench run; setup at SS after the
+       tree, after routing and at sign-off (run r14).
+   * - 18
+     - A write of ``CLASS_TABLE[5]``. With one enable, ``table_write | rst``, for the whole
+       table and the entry select removed as redundant, tags 0 to 7 would all take the value.
+     - Medium
+     - Each group of eight entries has the enable ``rst | table_write & table_addr[5:3] ==
+       g``, and the entry select stays inside the group.
+     - The admission unit test, which checks every group's gated clock against its own
+       enable, and seen to fail with one enable for all groups; the ``registers`` run.
+   * - 19
+     - ``channel_data`` in the cycle after a read. Six groups that loaded on every cycle in
+       release 1.0 now hold their last valid value, so a check that compares them with release
+       1.0 cycle by cycle would differ.
+     - Low
+     - The specification names the six groups and the valid that qualifies each reader.
+       Nothing changes at the pins.
+     - Every testbench run (passes), and the unit tests of the bank, packer, classifier and
+       admission, whose data checks read only under valid.
+   * - 20
+     - The saving per flop divided the leaf buffers' power over every flop, lane and register
+       flops included, and left out the tree cells that gating adds.
+     - Low
+     - The figure is 2.3 uW, with the leaf power over the core tree's 30,800 sinks. The power
+       check of release 1.1 replaces the estimate.
+     - The power check on the workload run (run r14).
+   * - 21
+     - ``cell_data``, ``cls_data`` and ``bw_data``, loaded on 53% of cycles, are gated while
+       the rule says "a minority of cycles", and the east bus registers (1,024 flops, 53%)
+       are in neither list.
+     - Low
+     - One rule: a group is gated when its enable is a flop or one gate from flops and it
+       idles on at least 40% of cycles. ``east_data`` is gated under it.
+     - The power check, per unit (run r14).

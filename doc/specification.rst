@@ -373,8 +373,10 @@ do not align at all (``STATUS`` bit 4 stays 0).
 Floorplan
 ---------
 
-The die is planned at 62% utilization, counting cells and macros over the core, and 1.4 to 1,
-wider east-west. The outline is an estimate until the trial netlist gives the area.
+The die was planned at 62% utilization, counting cells and macros over the core, and 1.4 to 1,
+wider east-west. The release 1.0 netlist set the outline at 309.798 x 222.480 um (core
+305.478 x 218.160 um), and later releases keep it, so the smaller netlist of release 1.1
+fills less of the core. The table gives the first estimate.
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +468,170 @@ and the tree below it at about 150 ps *(estimate)*, which leaves 50 ps of the ca
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is
 not charged to them, but every register on a port path must lie within 30 ps of that mean.
 Clock gates are ICG cells behind ``rb_clock_gate``, with their test enable on ``scan_en``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 clocks every core register on every cycle, except the 32 lane buffer entries.
+The power check of release 1.0 (workload run, seed 1, func mode, typical corner) gives
+234.4 mW, of which the standard cells take 102.2 mW: 58.9 mW in the 35,548 scan flops, 56.9 mW
+of it internal and nearly all at the clock pin, and about 24 mW in the ``core_clk`` tree,
+20.8 mW of it in the leaf buffers that drive the tree's 30,800 sinks. A core register that is
+clocked while it holds its value therefore costs about 56.9 mW / 35,548 + 20.8 mW / 30,800 =
+2.3 uW at 1.475 GHz *(estimate: typical corner, figures of the release 1.0 power check)*.
+Release 1.1 puts the wide groups that idle on a large share of cycles behind
+``rb_clock_gate``. The function, the pins, the limits and the outline stay as in release 1.0.
+
+Loads per cycle on the sustained workload follow from the rates: 400 Gb/s of rows is
+781.25 M rows/s, 53% of core cycles; each bank is written by a quarter of them, 13.2% of
+cycles; a copy factor of two reads 1.5625 G cells/s, so each bank reads on 26.5% of cycles
+and each east bus carries a cell on 53%; each port sends 100 Gb/s, 195 M cells/s, into three
+slots in turn, so a slot is loaded on 4.4% of cycles. A group is gated when its enable is a
+flop, or one gate from flops, and it idles on at least 40% of cycles, so that its saving is
+well above the cost of its gates. The saving of a group is its width times the idle share
+times 2.3 uW *(estimate)*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 30 10 10
+
+   * - Unit
+     - Group
+     - Width
+     - Enable, and where it is registered
+     - Loaded on
+     - Saving
+   * - ``rb_egress_port`` x8
+     - ``slot_data[s]``, three slots
+     - 3 x 512
+     - ``slot_fill[s]``, a flop of the port loaded a cycle ahead from ``read_due[3]`` and
+       ``fill_slot``, equal to ``read_due[4] & fill_slot[s]``
+     - 4.4%
+     - 26.7 mW
+   * - ``rb_bank`` x4
+     - ``stage_row``, ``stage_data``
+     - 8 + 512
+     - ``wr_valid``, the admission's ``bw_valid`` flop and a 2-bit bank decode
+     - 13.2%
+     - 4.1 mW
+   * - ``rb_bank`` x4
+     - ``channel_data``
+     - 512
+     - ``stage_valid``, a flop of the bank
+     - 13.2%
+     - 4.0 mW
+   * - ``rb_bank`` x4
+     - ``sample_data``
+     - 512
+     - ``macro_read``, a flop of the bank
+     - 26.5%
+     - 3.4 mW
+   * - ``rb_bank`` x4
+     - ``out_data``
+     - 512
+     - ``sample_valid``, a flop of the bank
+     - 26.5%
+     - 3.4 mW
+   * - ``rb_slice``
+     - ``east_data[m]``, two buses
+     - 2 x 512
+     - ``bank_out_valid[m] | bank_out_valid[m+2]``, the banks' ``out_valid`` flops and one
+       gate
+     - 53%
+     - 1.1 mW
+   * - ``rb_cell_pack``
+     - ``cell_data``
+     - 512
+     - ``row_valid``, the aligner's ``row_valid_q`` flop
+     - 53%
+     - 0.5 mW
+   * - ``rb_classifier``
+     - ``cls_data``
+     - 512
+     - ``cell_valid``, a flop of the packer
+     - 53%
+     - 0.5 mW
+   * - ``rb_admission``
+     - ``bw_data``
+     - 512
+     - ``cls_valid``, a flop of the classifier
+     - 53%
+     - 0.5 mW
+   * - ``rb_classifier``
+     - ``class_table``, eight groups of eight entries
+     - 64 x 8
+     - ``rst | table_write & table_addr[5:3] == g``, the register target's flops and the core
+       reset flop
+     - under 0.01%
+     - 1.2 mW
+
+The groups hold 23,584 flops behind 53 gates, and the estimate of the saving is 45.4 mW, against
+the 29.4 mW that the release's power goal of 205 mW asks for. The RTL has one gate for each
+enable, and each register loads on its old load condition, so the load-enable multiplexers
+behind the gates are removed. Six groups change their load condition: ``channel_data``,
+``out_data``, ``east_data``, ``cell_data``, ``cls_data`` and ``bw_data`` loaded on every
+cycle, or on every valid, in release 1.0, and now load only with their valid. Each of them is
+read only with the valid that follows it (``channel_write``, ``out_valid``, ``east_valid``,
+``cell_valid``, ``cls_valid``, ``bw_valid``), so nothing changes at the pins. ``cls_data``
+and ``bw_data`` lose their reset for the same reason, which keeps the core reset out of their
+enables. The packer's framing bits (``cell_first``, ``cell_last``, ``cell_tag``) stay
+ungated, because they are 8 bits.
+
+Groups that stay ungated, with the reason:
+
+- ``tp_data`` (8 x 128): its load enable is ``tp_ready || !tp_valid``, and ``tp_ready`` has
+  353 ps of its budget at the output register's enable (`Port budgets`_). A gate's setup at
+  the slow corner is 55 to 80 ps, against about 20 ps for the flop and its multiplexer, and its
+  clock arrives before the registers', so the pin's path, which release 1.0 met by 15.7 ps,
+  would fail.
+- The aligner's ``word_q`` (512): it is the register of the lanes' qualified crossing, and it
+  stays as signed off.
+- The counters' engine: 256 flops in counters of 8 to 11 bits, each with its own update
+  condition, so a gate would serve about ten flops.
+- The free list's bitmaps (4 x 256): a bank's bitmap changes when the find-first clears a bit
+  or a cell is freed, about 26% of cycles, and both conditions are combinational at the end
+  of the cycle. The saving, about 1.7 mW, is kept in reserve for a second attempt if the
+  power goal is missed.
+- The descriptor queues' row buffers (2 x 320) and the link engine's write queue (384): they
+  are shifted or loaded on most cycles of the workload *(estimate, not measured)*.
+
+Timing of the enables: every enable leaves a flop of the core tree, so at the slow corner it
+has the period less its clock-to-output, at most one gate and the wire to its gates, the
+gate's setup of 55 to 80 ps, the uncertainty, 5% derate and the time by which the gate's clock
+leads the registers'. Hold at a gate is met by that lead, since the enable is launched later
+than the gate is clocked. The gate's latch holds the enable through the high phase, so a change
+of the enable in the cycle in which a slot is read or loaded takes effect at the next rising
+edge, as the load-enable multiplexer did. The port's slot enable is loaded a cycle ahead
+because its gates lie across the whole port and its release 1.0 form took two flops and a gate.
+
+Reset: the gated data registers have no reset, and their valid flops do (``read_due``,
+``slot_fill``, ``slot_full``, ``stage_valid``, ``macro_read``, ``sample_valid``,
+``east_valid``, ``cell_valid``, ``cls_valid``, ``bw_valid``). A core reset in mid-cell clears
+the valid flops, so no gated group is read after it until new data has been loaded.
+``class_table`` resets to zero, so its gates also open with the core reset.
+
+Scan: every gate's test enable is ``scan_en``, so in shift every flop is clocked and every
+chain shifts as in release 1.0. In capture, ``scan_en`` is 0 and the gates follow their
+functional enables. The shift mode holds ``scan_en`` at 1, so sign-off times every gated
+register through its gate, and the flow's constraints leave ``scan_en`` free.
+
+Tree: a gated group lies where its readers are, so it is spread over a port or a bank, mixed
+with other groups. A gate with 64 flops of one slot spans 150 to 320 um there, and a tree
+behind each such gate took ``core_clk`` to 305 to 380 ps with 75 ps of skew in a routed trial.
+The tree builder therefore copies each gate into the sink clusters that it forms, and each
+copy drives its cluster as a leaf buffer would, with the copy's clock pin a sink of the tree
+above. The gate's clock then leads its registers' by only the gate's own delay. The macros'
+clock pins stay on the ungated register tree (their buffers are fed only from nets reached
+through buffers), as in release 1.0. The own clock report measures insertion and skew over
+all sinks, gated flops and macro clock pins included, at SS and FF, against 380 ps and
+60 ps.
+
+Register polarity: synthesis keeps every register's true value, and the ASAP7 scan flop has
+only an inverting output, so registers come with inverters. Synthesis that may hold a
+register's complement was tried (run r14): with the register policy that pairs every
+register by name, dropping the polarity rule gave the same netlist bit for bit, and with the
+free policy, which may merge and drop registers, it gave 939 more inverters and 269 more cells.
+The rule stays.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -738,12 +904,16 @@ before it was kept.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a293496, the last commit that changed ``rtl/``. Trial synthesis
-measured the size at ``CELL_BITS`` = 512 (run r01), every testbench run passes on it with
-coverage of 98.2% of lines and 97.1% of branches (run r09), and the routed runs r05 to r10
-kept the outline of 309.798 x 222.480 um (core 305.478 x 218.160 um), which is to join the
-specification's limits. None of the layout runs since then called for an RTL change, since
-their misses were closed in the layout.
+Release 1.0 froze the RTL at commit a293496, the last commit that changed ``rtl/`` for it.
+Trial synthesis measured the size at ``CELL_BITS`` = 512 (run r01), every testbench run
+passed on it with coverage of 98.2% of lines and 97.1% of branches (run r09), and the routed
+runs r05 to r10 kept the outline of 309.798 x 222.480 um (core 305.478 x 218.160 um).
+
+The freeze is lifted for one change alone, the clock gating of release 1.1 (`Clock
+gating`_). Its reason is the release 1.0 power check: 234.4 mW on the sustained workload,
+of which about four fifths of the standard cells' 102.2 mW clock registers that hold their
+value. The testbench, the limits, the pins and the outline stay as released. The RTL freezes
+again at the commit whose whole sign-off run of release 1.1 passes.
 
 A later change to ``rtl/`` needs a reason from a report, a review row or a failing test,
 named in its commit message and in the run record that follows it.
