@@ -4,6 +4,7 @@ module rb_admission
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         cls_valid,
   input  logic         cls_first,
   input  logic         cls_last,
@@ -42,6 +43,7 @@ module rb_admission
 
   // Open packet
   logic packet_open;
+  logic data_clk;
   logic [NUM_PORTS-1:0] copies;
   logic [3:0] copy_count;
   logic [CELL_AW-1:0] head_cell;
@@ -244,7 +246,6 @@ module rb_admission
       bw_valid <= 1'b0;
       bw_bank <= '0;
       bw_row <= '0;
-      bw_data <= '0;
       lw_valid <= '0;
       lw_cell[0] <= '0;
       lw_cell[1] <= '0;
@@ -260,7 +261,6 @@ module rb_admission
       bw_valid <= store;
       bw_bank <= bank;
       bw_row <= found_row[bank];
-      bw_data <= cls_data;
       lw_valid <= {store && cls_last, append};
       lw_cell[0] <= tail_cell;
       lw_next[0] <= new_cell;
@@ -273,6 +273,21 @@ module rb_admission
       dq_push <= (append && cls_last) ? copies : (cls_last ? admit : '0);
       dq_head <= first_cell ? new_cell : head_cell;
     end
+  end
+
+  // Pass the write data behind a clock gate
+  // The data is taken from every valid cell, a superset of the stored ones, so the enable comes
+  // straight from a flop and not from the admission decision. It is read only with bw_valid, so
+  // it needs no reset.
+  rb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (cls_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    bw_data <= cls_data;
   end
 
   // Slot 0 always links to the next cell, slot 1 always ends a packet

@@ -4,6 +4,7 @@ module rb_bank
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [ROW_AW-1:0] wr_row,
   input  logic [CELL_BITS-1:0] wr_data,
@@ -32,6 +33,10 @@ module rb_bank
   logic                 sample_valid;
   logic [2:0]           sample_port;
   logic [CELL_BITS-1:0] sample_data;
+  logic                 stage_clk;
+  logic                 channel_clk;
+  logic                 sample_clk;
+  logic                 out_clk;
 
   // Stage the write
   always_ff @(posedge clk) begin
@@ -39,10 +44,6 @@ module rb_bank
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= wr_valid;
-    end
-    if (wr_valid) begin
-      stage_row <= wr_row;
-      stage_data <= wr_data;
     end
   end
 
@@ -59,7 +60,6 @@ module rb_bank
     end
     channel_row <= stage_valid ? stage_row : rd_row;
     channel_port <= rd_port;
-    channel_data <= stage_data;
   end
 
   // Bank macros
@@ -99,9 +99,6 @@ module rb_bank
       sample_valid <= macro_read;
     end
     sample_port <= macro_port;
-    if (macro_read) begin
-      sample_data <= macro_data;
-    end
   end
 
   // Second read register
@@ -112,6 +109,53 @@ module rb_bank
       out_valid <= sample_valid;
     end
     out_port <= sample_port;
+  end
+
+  // Gate the wide registers
+  // Each bank writes on about one cycle in eight and reads on one in four, so the write stage,
+  // the channel data and both read registers are clocked only when they load.
+  rb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  rb_clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  rb_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  rb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_row <= wr_row;
+    stage_data <= wr_data;
+  end
+
+  always_ff @(posedge channel_clk) begin
+    channel_data <= stage_data;
+  end
+
+  always_ff @(posedge sample_clk) begin
+    sample_data <= macro_data;
+  end
+
+  always_ff @(posedge out_clk) begin
     out_data <= sample_data;
   end
 

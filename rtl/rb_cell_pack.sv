@@ -4,6 +4,7 @@ module rb_cell_pack
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         row_valid,
   input  logic [CELL_BITS-1:0] row_data,
   input  logic         align_lost,
@@ -22,6 +23,7 @@ module rb_cell_pack
   logic accept;
   logic abort;
   logic open_q;
+  logic data_clk;
 
   // Framing
   // A row that arrives with an alignment loss is dropped with the open packet.
@@ -49,6 +51,17 @@ module rb_cell_pack
     cell_first <= first;
     cell_last <= last;
     cell_tag <= row_data[HDR_TAG_LSB +: TAG_BITS];
+  end
+
+  // Pass the row data behind a clock gate
+  rb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     cell_data <= row_data;
   end
 

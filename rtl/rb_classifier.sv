@@ -4,6 +4,7 @@ module rb_classifier
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         cell_valid,
   input  logic         cell_first,
   input  logic         cell_last,
@@ -23,17 +24,40 @@ module rb_classifier
 );
 
   localparam int TAGS = 1 << TAG_BITS;
+  localparam int GROUP_TAGS = 8;
 
   logic [NUM_PORTS-1:0] class_table [TAGS];
+  logic                 data_clk;
 
   // Table writes from the register target
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int t = 0; t < TAGS; t++) begin
-        class_table[t] <= '0;
+  // The table changes only on register writes and reset, so each group of eight entries has a
+  // gate that opens on a write to the group.
+  for (genvar g = 0; g < TAGS / GROUP_TAGS; g++) begin : g_table
+    logic                 table_load;
+    logic                 table_clk;
+    logic [NUM_PORTS-1:0] entry_q [GROUP_TAGS];
+
+    assign table_load = rst || (table_write && table_addr[TAG_BITS-1:3] == (TAG_BITS-3)'(g));
+
+    rb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_load),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      for (int e = 0; e < GROUP_TAGS; e++) begin
+        if (rst) begin
+          entry_q[e] <= '0;
+        end else if (table_addr[2:0] == 3'(e)) begin
+          entry_q[e] <= table_wdata;
+        end
       end
-    end else if (table_write) begin
-      class_table[table_addr] <= table_wdata;
+    end
+
+    for (genvar e = 0; e < GROUP_TAGS; e++) begin : g_entry
+      assign class_table[GROUP_TAGS * g + e] = entry_q[e];
     end
   end
 
@@ -47,17 +71,28 @@ module rb_classifier
       cls_last <= 1'b0;
       cls_abort <= 1'b0;
       cls_mask <= '0;
-      cls_data <= '0;
     end else begin
       cls_valid <= cell_valid;
       cls_first <= cell_first;
       cls_last <= cell_last;
       cls_abort <= cell_abort;
-      cls_data <= cell_data;
       if (cell_valid && cell_first) begin
         cls_mask <= class_table[cell_tag];
       end
     end
+  end
+
+  // Pass the cell data behind a clock gate
+  // The data is read only with cls_valid, so it needs no reset.
+  rb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (cell_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    cls_data <= cell_data;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module rb_egress_port
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         head_valid,
   input  logic [CELL_AW-1:0] head_cell,
   output logic         head_pop,
@@ -61,6 +62,8 @@ module rb_egress_port
   logic [SLOTS-1:0]     slot_busy;
   logic [SLOTS-1:0]     slot_full;
   logic [SLOTS-1:0]     slot_last;
+  logic [SLOTS-1:0]     slot_fill;
+  logic [CELL_BITS-1:0] fill_data;
   logic [CELL_BITS-1:0] slot_data [SLOTS];
 
   // Beat pointer
@@ -223,16 +226,48 @@ module rb_egress_port
     end
   end
 
-  // Store cells and link flags
+  // Store link flags
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (walk_state == LINK && link_slot[s]) begin
         slot_last[s] <= link_last;
       end
-      if (read_due[READ_DELAY-1] && fill_slot[s]) begin
-        slot_data[s] <= rd_data[read_bus[READ_DELAY-1]];
-      end
     end
+  end
+
+  // Register each slot's fill a cycle ahead
+  // A slot's clock gate is clocked well before the slot's registers, so its enable comes
+  // straight from a flop. It equals fill_slot & read_due[READ_DELAY-1] in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_fill <= '0;
+    end else if (read_due[READ_DELAY-2]) begin
+      slot_fill <= read_due[READ_DELAY-1] ? {fill_slot[SLOTS-2:0], fill_slot[SLOTS-1]} : fill_slot;
+    end else begin
+      slot_fill <= '0;
+    end
+  end
+
+  // Store cells behind clock gates
+  // A slot loads once in three cells, so its registers are clocked only on its fill.
+  assign fill_data = rd_data[read_bus[READ_DELAY-1]];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                 slot_clk;
+    logic [CELL_BITS-1:0] data_q;
+
+    rb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_fill[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= fill_data;
+    end
+
+    assign slot_data[s] = data_q;
   end
 
   // Load the output register
@@ -286,6 +321,10 @@ module rb_egress_port
   a_read_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_due[READ_DELAY-1] |-> |(fill_slot & slot_busy & ~slot_full))
     else $error("port %0d cell data with no reserved slot", PORT);
+
+  a_slot_fill : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    slot_fill == (fill_slot & {SLOTS{read_due[READ_DELAY-1]}}))
+    else $error("port %0d slot fill enable out of step", PORT);
 
   a_hold_refused_beat : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tp_valid && !tp_ready |=> tp_valid && $stable(tp_data) && $stable(tp_last))

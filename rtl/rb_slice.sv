@@ -175,6 +175,7 @@ module rb_slice
   rb_cell_pack u_pack (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .row_valid  (row_valid),
     .row_data   (row_data),
     .align_lost (align_lost),
@@ -201,6 +202,7 @@ module rb_slice
   rb_classifier u_classifier (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .cell_valid  (cell_valid),
     .cell_first  (cell_first),
     .cell_last   (cell_last),
@@ -251,6 +253,7 @@ module rb_slice
   rb_admission u_admission (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .cls_valid       (cls_valid),
     .cls_first       (cls_first),
     .cls_last        (cls_last),
@@ -325,6 +328,7 @@ module rb_slice
   rb_bank u_bank0 (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .wr_valid  (bank_wr_valid[0]),
     .wr_row    (bw_row),
     .wr_data   (bw_data),
@@ -339,6 +343,7 @@ module rb_slice
   rb_bank u_bank1 (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .wr_valid  (bank_wr_valid[1]),
     .wr_row    (bw_row),
     .wr_data   (bw_data),
@@ -353,6 +358,7 @@ module rb_slice
   rb_bank u_bank2 (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .wr_valid  (bank_wr_valid[2]),
     .wr_row    (bw_row),
     .wr_data   (bw_data),
@@ -367,6 +373,7 @@ module rb_slice
   rb_bank u_bank3 (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .wr_valid  (bank_wr_valid[3]),
     .wr_row    (bw_row),
     .wr_data   (bw_data),
@@ -401,14 +408,27 @@ module rb_slice
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (bank_out_valid[m+2]) begin
-        east_data[m] <= bank_out_data[m+2];
-      end else if (bank_out_valid[m]) begin
-        east_data[m] <= bank_out_data[m];
-      end
+  // Load the east bus data behind clock gates
+  // The bus carries a cell on about half the cycles, and its gate opens with either bank's output.
+  for (genvar m = 0; m < 2; m++) begin : g_east
+    logic                 east_load;
+    logic                 east_clk;
+    logic [CELL_BITS-1:0] data_q;
+
+    assign east_load = bank_out_valid[m] || bank_out_valid[m+2];
+
+    rb_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (east_load),
+      .test_enable (scan_en),
+      .gated_clk   (east_clk)
+    );
+
+    always_ff @(posedge east_clk) begin
+      data_q <= bank_out_valid[m+2] ? bank_out_data[m+2] : bank_out_data[m];
     end
+
+    assign east_data[m] = data_q;
   end
 
   // Check one bank per bus
@@ -500,6 +520,7 @@ module rb_slice
   rb_egress_port #(.PORT(0)) u_port0 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[0]),
     .head_cell  (desc_head0[0]),
     .head_pop   (head_pop[0]),
@@ -523,6 +544,7 @@ module rb_slice
   rb_egress_port #(.PORT(1)) u_port1 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[1]),
     .head_cell  (desc_head0[1]),
     .head_pop   (head_pop[1]),
@@ -546,6 +568,7 @@ module rb_slice
   rb_egress_port #(.PORT(2)) u_port2 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[2]),
     .head_cell  (desc_head0[2]),
     .head_pop   (head_pop[2]),
@@ -569,6 +592,7 @@ module rb_slice
   rb_egress_port #(.PORT(3)) u_port3 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[3]),
     .head_cell  (desc_head0[3]),
     .head_pop   (head_pop[3]),
@@ -592,6 +616,7 @@ module rb_slice
   rb_egress_port #(.PORT(4)) u_port4 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[4]),
     .head_cell  (desc_head1[0]),
     .head_pop   (head_pop[4]),
@@ -615,6 +640,7 @@ module rb_slice
   rb_egress_port #(.PORT(5)) u_port5 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[5]),
     .head_cell  (desc_head1[1]),
     .head_pop   (head_pop[5]),
@@ -638,6 +664,7 @@ module rb_slice
   rb_egress_port #(.PORT(6)) u_port6 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[6]),
     .head_cell  (desc_head1[2]),
     .head_pop   (head_pop[6]),
@@ -661,6 +688,7 @@ module rb_slice
   rb_egress_port #(.PORT(7)) u_port7 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .head_valid (head_valid[7]),
     .head_cell  (desc_head1[3]),
     .head_pop   (head_pop[7]),

@@ -38,14 +38,14 @@ run_unit() {
 }
 
 run_unit rb_link_tb rtl/rb_pkg.sv rtl/rb_link.sv tests/unit/rb_link_tb.sv
-run_unit rb_bank_tb rtl/rb_pkg.sv rtl/rb_bank.sv tests/unit/rb_bank_tb.sv
+run_unit rb_bank_tb rtl/rb_pkg.sv rtl/rb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/rb_bank.sv tests/unit/rb_bank_tb.sv
 run_unit rb_egress_sched_tb rtl/rb_pkg.sv rtl/rb_egress_sched.sv tests/unit/rb_egress_sched_tb.sv
 run_unit rb_desc_queue_tb rtl/rb_pkg.sv rtl/rb_desc_queue.sv tests/unit/rb_desc_queue_tb.sv
-run_unit rb_egress_port_tb rtl/rb_pkg.sv rtl/rb_egress_port.sv tests/unit/rb_egress_port_tb.sv
+run_unit rb_egress_port_tb rtl/rb_pkg.sv rtl/rb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/rb_egress_port.sv tests/unit/rb_egress_port_tb.sv
 run_unit rb_lane_tb rtl/rb_pkg.sv rtl/rb_sync.sv rtl/rb_reset_sync.sv rtl/rb_clock_gate.sv \
   tb/models/ICGx1_ASAP7_75t_R.v rtl/rb_lane_fe.sv rtl/rb_lane_align.sv rtl/rb_cell_pack.sv \
   tests/unit/rb_lane_tb.sv
-run_unit rb_admission_tb rtl/rb_pkg.sv rtl/rb_classifier.sv rtl/rb_admission.sv rtl/rb_free_list.sv \
+run_unit rb_admission_tb rtl/rb_pkg.sv rtl/rb_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v rtl/rb_classifier.sv rtl/rb_admission.sv rtl/rb_free_list.sv \
   tests/unit/rb_admission_tb.sv
 run_unit rb_regs_tb rtl/rb_pkg.sv rtl/rb_sync.sv rtl/rb_reset_sync.sv rtl/rb_regfile_64x64.sv \
   tb/models/fakeregfile_64x64.v rtl/rb_counters.sv rtl/rb_reg_port.sv rtl/rb_reg_target.sv \

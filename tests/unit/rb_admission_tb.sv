@@ -9,6 +9,7 @@ module rb_admission_tb;
   // Clock and reset
   logic clk;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
 
   initial begin
     clk = 1'b0;
@@ -73,6 +74,7 @@ module rb_admission_tb;
   rb_classifier u_classifier (
     .clk,
     .rst,
+    .scan_en,
     .cell_valid,
     .cell_first,
     .cell_last,
@@ -94,6 +96,7 @@ module rb_admission_tb;
   rb_admission u_admission (
     .clk,
     .rst,
+    .scan_en,
     .cls_valid,
     .cls_first,
     .cls_last,
@@ -662,6 +665,89 @@ module rb_admission_tb;
     end
   end
 
+  // Check the gated clocks
+  // The test drives its inputs on the falling edge, so the enables are sampled a quarter period
+  // later, where the gate's latch is open and the inputs have settled. A table group opens on a
+  // write to one of its eight entries and in reset.
+  localparam int TABLE_GROUPS = TAGS / 8;
+  localparam int DATA_GROUPS = 1;
+  localparam int MIN_EDGES = 100;
+  localparam string GATE_NAMES [3] = '{"class table", "classifier data", "admission data"};
+
+  logic [2:0] gate_enable;
+  int gate_loads [3] = '{0, 0, 0};
+  int gate_holds [3] = '{0, 0, 0};
+
+  assign gate_enable = {cls_valid, cell_valid, table_write};
+
+  function automatic string edge_text(input int rises);
+    if (rises == 0) begin
+      return "stayed low";
+    end
+    if (rises == 1) begin
+      return "rose";
+    end
+    return "glitched";
+  endfunction
+
+  task automatic check_gate(input int register, input int group, input bit due, input int rises);
+    if (rises != int'(due)) begin
+      fail($sformatf("%s clock of group %0d %s with enable %0b", GATE_NAMES[register], group, edge_text(rises), due));
+    end else if (due) begin
+      gate_loads[register]++;
+    end else begin
+      gate_holds[register]++;
+    end
+  endtask
+
+  for (genvar g = 0; g < TABLE_GROUPS; g++) begin : g_table_check
+    int rises = 0;
+    int rises_before = 0;
+    bit due = 1'b0;
+    bit armed = 1'b0;
+
+    always @(posedge u_classifier.g_table[g].table_clk) begin
+      rises++;
+    end
+
+    always @(negedge clk) begin
+      #0.5;
+      if (armed) begin
+        check_gate(0, g, due, rises - rises_before);
+      end
+      armed = 1'b1;
+      due = rst || (gate_enable[0] && table_addr[TAG_BITS-1:3] == (TAG_BITS-3)'(g));
+      rises_before = rises;
+    end
+  end
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data_check
+    logic [2:1] gated;
+
+    assign gated = {u_admission.data_clk, u_classifier.data_clk};
+
+    for (genvar r = 1; r < 3; r++) begin : g_register
+      int rises = 0;
+      int rises_before = 0;
+      bit due = 1'b0;
+      bit armed = 1'b0;
+
+      always @(posedge gated[r]) begin
+        rises++;
+      end
+
+      always @(negedge clk) begin
+        #0.5;
+        if (armed) begin
+          check_gate(r, g, due, rises - rises_before);
+        end
+        armed = 1'b1;
+        due = gate_enable[r];
+        rises_before = rises;
+      end
+    end
+  end
+
   // Stimulus
   logic [NUM_PORTS-1:0] table_next_data = '0;
   int table_next_tag = -1;
@@ -990,6 +1076,12 @@ module rb_admission_tb;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       $display("port %0d: drops %0d, partial drops %0d", p, seen_drops[p], seen_partials[p]);
+    end
+    for (int r = 0; r < 3; r++) begin
+      $display("[%0d] %s clocks: %0d edges passed and %0d blocked", cycle, GATE_NAMES[r], gate_loads[r], gate_holds[r]);
+      if (gate_loads[r] < MIN_EDGES || gate_holds[r] < MIN_EDGES) begin
+        fail($sformatf("too few %s clock edges checked", GATE_NAMES[r]));
+      end
     end
     finish_run();
   end

@@ -40,6 +40,7 @@ module rb_bank_tb;
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
+  logic                 scan_en = 1'b0;
   logic                 wr_valid = 1'b0;
   logic [ROW_AW-1:0]    wr_row = '0;
   logic [CELL_BITS-1:0] wr_data = '0;
@@ -123,6 +124,76 @@ module rb_bank_tb;
     wrote_last = do_write;
   endtask
 
+  // Check the gated clocks
+  // The test drives its inputs on the falling edge, so the enables are sampled a quarter period
+  // later, where the gate's latch is open and the inputs have settled.
+  localparam int GATES = 1;
+  localparam int SCAN_CYCLES = 32;
+  localparam int MIN_EDGES = 2000;
+  localparam string GATE_NAMES [4] = '{"stage", "channel", "sample", "out"};
+
+  logic [3:0] gate_enable;
+  int         gate_loads [4] = '{0, 0, 0, 0};
+  int         gate_holds [4] = '{0, 0, 0, 0};
+  int         shift_edges = 0;
+  int         gate_errors = 0;
+
+  assign gate_enable = {4{scan_en}} | {u_dut.sample_valid, u_dut.macro_read, u_dut.stage_valid, wr_valid};
+
+  function automatic string edge_text(input int rises);
+    if (rises == 0) begin
+      return "stayed low";
+    end
+    if (rises == 1) begin
+      return "rose";
+    end
+    return "glitched";
+  endfunction
+
+  task automatic check_gate(input int register, input int group, input bit due, input bit shift, input int rises);
+    if (rises != int'(due)) begin
+      gate_errors++;
+      if (gate_errors <= 10) begin
+        $display("FAIL cycle %0d: %s clock of group %0d %s with enable %0b", cycle, GATE_NAMES[register], group, edge_text(rises), due);
+      end
+    end else if (shift) begin
+      shift_edges++;
+    end else if (due) begin
+      gate_loads[register]++;
+    end else begin
+      gate_holds[register]++;
+    end
+  endtask
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_check
+    logic [3:0] gated;
+
+    assign gated = {u_dut.out_clk, u_dut.sample_clk, u_dut.channel_clk, u_dut.stage_clk};
+
+    for (genvar r = 0; r < 4; r++) begin : g_register
+      int rises = 0;
+      int rises_before = 0;
+      bit due = 1'b0;
+      bit shift = 1'b0;
+      bit armed = 1'b0;
+
+      always @(posedge gated[r]) begin
+        rises++;
+      end
+
+      always @(negedge clk) begin
+        #2.5;
+        if (armed) begin
+          check_gate(r, g, due, shift, rises - rises_before);
+        end
+        armed = 1'b1;
+        due = gate_enable[r];
+        shift = scan_en;
+        rises_before = rises;
+      end
+    end
+  end
+
   initial begin
     for (int r = 0; r < 256; r++) begin
       known[r] = 1'b0;
@@ -163,8 +234,28 @@ module rb_bank_tb;
     end
     repeat (6) step(1'b0, 0, 1'b0, 0, 0);
 
+    $display("bank: shift with scan_en high, %0d cycles", SCAN_CYCLES);
+    scan_en = 1'b1;
+    repeat (SCAN_CYCLES) step(1'b0, 0, 1'b0, 0, 0);
+    scan_en = 1'b0;
+    repeat (4) step(1'b0, 0, 1'b0, 0, 0);
+
     $display("bank: %0d reads checked, %0d errors", reads_checked, errors);
-    if (errors == 0 && reads_checked > 5000) begin
+    for (int r = 0; r < 4; r++) begin
+      $display("bank: %s clocks, %0d edges passed and %0d blocked", GATE_NAMES[r], gate_loads[r], gate_holds[r]);
+    end
+    $display("bank: %0d edges passed in shift, %0d gated clock mismatches", shift_edges, gate_errors);
+    for (int r = 0; r < 4; r++) begin
+      if (gate_loads[r] < MIN_EDGES || gate_holds[r] < MIN_EDGES) begin
+        $display("FAIL: too few %s clock edges checked", GATE_NAMES[r]);
+        gate_errors++;
+      end
+    end
+    if (shift_edges != SCAN_CYCLES * GATES * 4) begin
+      $display("FAIL: %0d edges checked in shift, expected %0d", shift_edges, SCAN_CYCLES * GATES * 4);
+      gate_errors++;
+    end
+    if (errors == 0 && reads_checked > 5000 && gate_errors == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");

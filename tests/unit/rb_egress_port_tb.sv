@@ -6,6 +6,7 @@ module rb_egress_port_tb;
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
+  logic                 scan_en = 1'b0;
   logic                 head_valid;
   logic [CELL_AW-1:0]   head_cell;
   logic                 head_pop;
@@ -271,6 +272,70 @@ module rb_egress_port_tb;
     end
   end
 
+  // Check the gated clocks
+  // The test changes rst and scan_en on the falling edge, so the enables are sampled a quarter
+  // period later, where the gate's latch is open and the inputs have settled.
+  localparam int SLOTS = 3;
+  localparam int GATES = 1;
+  localparam int SCAN_CYCLES = 32;
+  localparam int MIN_EDGES = 1500;
+
+  int gate_loads [SLOTS] = '{0, 0, 0};
+  int gate_holds [SLOTS] = '{0, 0, 0};
+  int shift_edges = 0;
+  int gate_errors = 0;
+
+  function automatic string edge_text(input int rises);
+    if (rises == 0) begin
+      return "stayed low";
+    end
+    if (rises == 1) begin
+      return "rose";
+    end
+    return "glitched";
+  endfunction
+
+  task automatic check_gate(input int slot, input int group, input bit due, input bit shift, input int rises);
+    if (rises != int'(due)) begin
+      gate_errors++;
+      errors++;
+      if (gate_errors <= 10) begin
+        $display("ERROR cycle %0d: clock of slot %0d group %0d %s with enable %0b", cycle, slot, group, edge_text(rises), due);
+      end
+    end else if (shift) begin
+      shift_edges++;
+    end else if (due) begin
+      gate_loads[slot]++;
+    end else begin
+      gate_holds[slot]++;
+    end
+  endtask
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_check
+    for (genvar g = 0; g < GATES; g++) begin : g_group_check
+      int rises = 0;
+      int rises_before = 0;
+      bit due = 1'b0;
+      bit shift = 1'b0;
+      bit armed = 1'b0;
+
+      always @(posedge dut.g_slot[s].slot_clk) begin
+        rises++;
+      end
+
+      always @(negedge clk) begin
+        #0.5;
+        if (armed) begin
+          check_gate(s, g, due, shift, rises - rises_before);
+        end
+        armed = 1'b1;
+        due = (dut.read_due[4] && dut.fill_slot[s]) || scan_en;
+        shift = scan_en;
+        rises_before = rises;
+      end
+    end
+  end
+
   task automatic run(int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -388,7 +453,27 @@ module rb_egress_port_tb;
       settle();
     end
 
+    // Shift with every slot clock open
+    $display("phase 6: shift with scan_en high, %0d cycles", SCAN_CYCLES);
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (SCAN_CYCLES) @(negedge clk);
+    scan_en = 1'b0;
+    run(4);
+
     $display("%0d beats checked", sent_beats);
+    for (int s = 0; s < SLOTS; s++) begin
+      $display("slot %0d clocks: %0d edges passed and %0d blocked", s, gate_loads[s], gate_holds[s]);
+      if (gate_loads[s] < MIN_EDGES || gate_holds[s] < MIN_EDGES) begin
+        $display("ERROR: too few slot %0d clock edges checked", s);
+        errors++;
+      end
+    end
+    $display("%0d edges passed in shift, %0d gated clock mismatches", shift_edges, gate_errors);
+    if (shift_edges != SCAN_CYCLES * SLOTS * GATES) begin
+      $display("ERROR: %0d edges checked in shift, expected %0d", shift_edges, SCAN_CYCLES * SLOTS * GATES);
+      errors++;
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -79,6 +79,7 @@ module rb_lane_tb;
   rb_cell_pack u_pack (
     .clk        (core_clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .row_valid  (row_valid),
     .row_data   (row_data),
     .align_lost (align_lost),
@@ -305,6 +306,59 @@ module rb_lane_tb;
     end
   end
 
+  // Check the packer's gated clocks
+  localparam int GATES = 1;
+  localparam int MIN_EDGES = 100000;
+
+  int gate_loads = 0;
+  int gate_holds = 0;
+  int gate_errors = 0;
+
+  function automatic string edge_text(input int rises);
+    if (rises == 0) begin
+      return "stayed low";
+    end
+    if (rises == 1) begin
+      return "rose";
+    end
+    return "glitched";
+  endfunction
+
+  task automatic check_gate(input int group, input bit due, input int rises);
+    if (rises != int'(due)) begin
+      gate_errors++;
+      if (gate_errors <= 10) begin
+        fail($sformatf("packer clock of group %0d %s with enable %0b", group, edge_text(rises), due));
+      end else begin
+        errors++;
+      end
+    end else if (due) begin
+      gate_loads++;
+    end else begin
+      gate_holds++;
+    end
+  endtask
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_check
+    int rises = 0;
+    int rises_before = 0;
+    bit due = 1'b0;
+    bit armed = 1'b0;
+
+    always @(posedge u_pack.data_clk) begin
+      rises++;
+    end
+
+    always @(negedge core_clk) begin
+      if (armed) begin
+        check_gate(g, due, rises - rises_before);
+      end
+      armed = 1'b1;
+      due = row_valid || scan_en;
+      rises_before = rises;
+    end
+  end
+
   // Session control
   task automatic wait_lane(int lane, int seq);
     wait (lane_pos[lane] >= seq);
@@ -511,6 +565,10 @@ module rb_lane_tb;
              $realtime, packets_closed, abort_on_loss, abort_on_first, discarded_after_loss);
     if (abort_on_loss == 0 || abort_on_first == 0 || discarded_after_loss == 0 || packets_closed == 0) begin
       fail("a framing case was not exercised");
+    end
+    $display("%t packer clocks: %0d edges passed and %0d blocked, %0d mismatches", $realtime, gate_loads, gate_holds, gate_errors);
+    if (gate_loads < MIN_EDGES || gate_holds < MIN_EDGES) begin
+      fail("too few packer clock edges checked");
     end
 
     if (errors == 0) begin
