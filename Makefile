@@ -155,7 +155,7 @@ $(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
 	@test -s $@
 
 # Timing ECO on the routed design, then fill
-$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/settings.tcl $(ECO_REPAIR_HOOK) $(REGISTER_NAMES)
+$(FINAL_DB): $(ROUTED_DB) flow/eco.tcl flow/clock_trim.tcl flow/settings.tcl $(ECO_REPAIR_HOOK) $(REGISTER_NAMES)
 	$(PNR_RUN) $(BUILD_DIR)/eco.log flow/eco.tcl
 	@test -s $@
 

@@ -50,10 +50,12 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $macro_pins] macro clock pins taken off the clock"
 
 # Build the trees
-# The builder buffers the long run from the core clock pin at the southwest corner as it builds,
-# and bounds skew so that it spends none on data paths.
+# The builder buffers the long run from the core clock pin at the southwest corner as it builds. A
+# gated register group is spread over the area of its readers, so the builder copies each clock gate
+# into the sink clusters that it forms, and every copy drives its cluster like a leaf buffer.
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -clone_clock_gates
 
 # Find the leaf nets of the core clock
 # Only buffers and inverters are followed, so no macro lands behind a clock gate.

@@ -35,6 +35,9 @@ proc report_corners {stage} {
   report_worst_slack -min
 }
 
+# Trim the core clock tree
+source [file join $flow_dir clock_trim.tcl]
+
 # Repair the last misses on extracted wires
 # The routed repair is the router's own command, so it stands in the hook that the tools' make include names.
 source $::env(ECO_REPAIR_HOOK)

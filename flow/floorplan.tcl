@@ -19,20 +19,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the target utilization and aspect
-# Width runs east-west. Both sides snap up to the row and site grid.
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-# The height is a whole number of 8-row steps (2.16 um, a multiple of the 48 nm M4 pitch), so that the
-# pins of the banks flush with the north edge land on M4 tracks.
-set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+# Report the utilization of the fixed outline
+set core_area [expr {$core_width * $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+  $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

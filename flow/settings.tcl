@@ -12,8 +12,10 @@ set sdc_file [file join $flow_dir .. constraints ${design}_flow.sdc]
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # Floorplan
-set core_utilization 0.62
-set core_aspect 1.4
+# The outline is release 1.0's, sized at 62% utilization of its netlist and 1.4 to 1, and every later
+# release keeps it.
+set core_width 305.478
+set core_height 218.160
 set core_margin 2.16
 set site asap7sc7p5t
 set bank_channel 20.0
@@ -117,6 +119,17 @@ set fill_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# Clock tree trim on the routed design
+# Leaf drivers step along these sizes, one list a family and flavour, until the core clock's skew
+# over all sinks at the slow corner is within the trim's aim, which leaves 10 ps of the 60 ps limit.
+set clock_trim_skew 50.0
+set clock_trim_rounds 3
+set clock_trim_sizes {}
+foreach vt {R L SL} {
+  lappend clock_trim_sizes [lmap size {4 6f 8 10 12f 16f} {string cat BUFx$size _ASAP7_75t_ $vt}]
+  lappend clock_trim_sizes [lmap size {1 2 3 4 5} {string cat ICGx$size _ASAP7_75t_ $vt}]
 }
 
 # Timing ECO on the routed design

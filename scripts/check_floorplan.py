@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+TARGET_CORE = (305.478, 218.160)
 TARGET_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
 TARGET_ASPECT = 1.4
@@ -173,9 +174,13 @@ def check_utilization(report, design, sizes, blocks, netlist, settings):
         core[2] = max(core[2], int(row[3]) + sites_x * step_x)
         core[3] = max(core[3], int(row[4]) + 270 * dbu / 1000)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
-    setting = float(settings.get("core_utilization", "nan"))
-    report.item("utilization", abs(setting - TARGET_UTILIZATION) < 1e-9,
-                f"flow setting {setting:.2f}, plan {TARGET_UTILIZATION:.2f}")
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    setting = (float(settings.get("core_width", "nan")), float(settings.get("core_height", "nan")))
+    report.item("outline", abs(width - TARGET_CORE[0]) < 1e-3 and abs(height - TARGET_CORE[1]) < 1e-3
+                and setting == TARGET_CORE,
+                f"core {width:.3f} x {height:.3f} um, flow setting {setting[0]:.3f} x {setting[1]:.3f} um, "
+                f"plan {TARGET_CORE[0]:.3f} x {TARGET_CORE[1]:.3f} um")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     report.item("aspect", abs(aspect - TARGET_ASPECT) < 0.02, f"core {aspect:.3f}:1 east-west, plan {TARGET_ASPECT}:1")
     if netlist:
@@ -183,8 +188,9 @@ def check_utilization(report, design, sizes, blocks, netlist, settings):
         missing = [master for master in masters if master not in sizes]
         area = sum(count * sizes[master][0] * sizes[master][1] for master, count in masters.items() if master in sizes)
         utilization = area / core_area
-        report.item("utilization", not missing and abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                    f"synthesized cells and macros {area:.0f} um2 over core {core_area:.0f} um2 = {100 * utilization:.1f}%"
+        report.item("utilization", not missing and utilization <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE,
+                    f"synthesized cells and macros {area:.0f} um2 over core {core_area:.0f} um2 = {100 * utilization:.1f}%, "
+                    f"at most {100 * (TARGET_UTILIZATION + UTILIZATION_TOLERANCE):.0f}%"
                     + (f"; no LEF size for {missing[:3]}" if missing else ""))
     else:
         report.item("utilization", False, "no synthesized netlist given, so the floorplan's target cannot be judged")
