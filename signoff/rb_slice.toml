@@ -15,6 +15,17 @@ synth = "$build/synth_named.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# Goals of release 1.1
+# The clock gating of release 1.1 must cut the block's power on the sustained workload by 29.4 mW from
+# release 1.0's 234.4 mW, with no more cell area than release 1.0's.
+[[goal]]
+figure = "power_mw"
+max = 205.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 22440.0
+
 # Power sources
 # No sources are given, so the drop is measured with every M9 strap fed. The M9 straps are the block's supply
 # pins, and the integration notes (What the top provides) hold the block's own drop to 2.5% from those pins.
