@@ -14,10 +14,12 @@ PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log
 export ECO_REPAIR_HOOK := tools/eco_repair.tcl
 
 # Equivalence
-# The job template and the netlist copy are in tools/. The check reads the stages that synthesis
-# writes beside its netlist.
+# The job templates and the netlist copy are in tools/. The check against the RTL reads the stages
+# that synthesis writes beside its netlist, and the check of the finished netlist against the placed
+# one pairs registers by name.
 EQUIV_WALL ?= 1800
 EQUIV_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh
+EQUIV_LAYOUT_RUN = EQUIV_WALL=$(EQUIV_WALL) tools/equiv_layout.sh
 
 # Four-state simulation
 # The simulator compiles and runs in one step, starting every variable at X, and exits 1 on $error.
