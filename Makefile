@@ -111,12 +111,16 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 # Equivalence of the last netlist of the flow, after the timing ECO and fill, to the RTL
-# The check pairs registers through the synthesis stages' names, so it reads the finished netlist with
-# the array registers' synthesis names given back. Nothing but those instance names differs.
+# The proof has two steps. The placed netlist, with its scan chains, is proved equal to the RTL, and
+# the finished netlist equal to the placed one, register by register, with the clock gates that the
+# tree builder copied. Against the RTL the finished netlist gave no answer in the time allowed. The
+# finished netlist's array registers get their synthesis names back for this, since nothing but those
+# instance names differs.
 EQUIV_NETLIST := $(BUILD_DIR)/final_synthesis_names.v
 equiv: $(FINAL_DB)
 	python3 scripts/register_names.py --netlist $(FINAL_NETLIST) --restore $(REGISTER_NAMES) --out $(EQUIV_NETLIST)
-	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)
+	$(EQUIV_RUN) $(PLACED_NETLIST) $(EQUIV_DIR)
+	$(EQUIV_LAYOUT_RUN) $(PLACED_NETLIST) $(EQUIV_NETLIST) $(EQUIV_DIR)_layout
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN_ARGS ?=
