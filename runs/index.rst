@@ -138,7 +138,16 @@ judged there.
      - +8.6 FF (sign-off)
      - 0
      - 0 on 143 windows
-     - as r12; tagged release-1.0
+     - as r12; release 1.0
+   * - :doc:`r14_clock_gating`
+     - ccb91d3
+     - clock gating trials A to E, each through the routed ECO and fill
+     - +15.5 (trial E, flow)
+     - 0
+     - +5.3 (trial E, flow)
+     - 0
+     - 0 router violations
+     - die 309.80 x 222.48 um, 58.4% at the start; 185.4 mW
 
 The units of the finished layout of run r12 (``units.png``, made with ``make picture-units``):
 

@@ -132,4 +132,5 @@ The ``record`` check compared the run's figures with ``runs/signoff.csv`` and fo
    lef: PASS, build/flow/handoff/rb_slice.lef matches build/flow/final.def and blocks M1 to M7
    handoff: wrote build/flow/handoff from build/flow/final.odb
 
-Commit 64aa055 is tagged ``release-1.0``.
+Release 1.0 is commit 64aa055. The repository holds no tag for it, so the release is named by
+its commit.
