@@ -148,19 +148,29 @@ judged there.
      - 0
      - 0 router violations
      - die 309.80 x 222.48 um, 58.4% at the start; 185.4 mW
+   * - :doc:`r15_whole_signoff`
+     - d6013a3
+     - whole sign-off run of release 1.1, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +2.9 FF (sign-off)
+     - 0
+     - 0 on 297 of 713 windows
+     - die 309.80 x 222.48 um, 68.1%, 125,789 cells; 185.4 mW
 
-The units of the finished layout of run r12 (``units.png``, made with ``make picture-units``):
+The units of the finished layout of release 1.1 (``units.png``, made with ``make picture-units``
+on the layout of run r15):
 
 .. image:: units.png
-   :alt: Units, macros and clock pins of the finished layout of run r12
+   :alt: Units, macros and clock pins of the finished layout of release 1.1, run r15
 
-The finished layout of run r10 (``final.png``, made with ``make picture PICTURE_STAGE=final``
-and scaled to 600 pixels with ImageMagick):
+The finished layout of release 1.1 (``final.png``, made with ``make picture PICTURE_STAGE=final``
+on the layout of run r15 and scaled to 600 pixels with ImageMagick):
 
 .. image:: final.png
-   :alt: Finished layout of run r10
+   :alt: Finished layout of release 1.1, run r15
 
-The placed layout of run r03:
+The placed layout of release 1.1 (``placed.png``, the same layout before the clock trees):
 
 .. image:: placed.png
-   :alt: Placed layout of run r03, banks in two rows of four on the east side
+   :alt: Placed layout of release 1.1, banks in two rows of four on the east side
