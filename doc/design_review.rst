@@ -185,7 +185,8 @@ which checks the rule but not the RTL.
      - One gate for each enable in the RTL, and the tree builder copies each gate into the sink
        clusters that it forms, so that each copy drives one cluster as a leaf buffer would.
      - The own clock report on the routed layout at SS and FF, over gated and ungated flops and
-       macro clock pins, and the sign-off ``clocks`` and ``electrical`` groups (run r14).
+       macro clock pins, and the sign-off ``clocks`` and ``electrical`` groups (runs r14 and
+       r15).
    * - 17
      - The enable of a port slot, ``read_due[4] & fill_slot[s]``, to gates that the builder
        clocks 163 to 190 ps before the slot's flops, with a gate setup of 55 to 80 ps at SS.
@@ -196,7 +197,7 @@ which checks the rule but not the RTL.
        ``bw_data`` leave their enables, and a gate's copies lead their flops by the gate's own
        delay.
      - The port's ``a_slot_fill`` assertion in every testbench run; setup at SS after the
-       tree, after routing and at sign-off (run r14).
+       tree, after routing and at sign-off (runs r14 and r15).
    * - 18
      - A write of ``CLASS_TABLE[5]``. With one enable, ``table_write | rst``, for the whole
        table and the entry select removed as redundant, tags 0 to 7 would all take the value.
@@ -220,7 +221,7 @@ which checks the rule but not the RTL.
      - Low
      - The figure is 2.3 uW, with the leaf power over the core tree's 30,800 sinks. The power
        check of release 1.1 replaces the estimate.
-     - The power check on the workload run (run r14).
+     - The power check on the workload run (runs r14 and r15).
    * - 21
      - ``cell_data``, ``cls_data`` and ``bw_data``, loaded on 53% of cycles, are gated while
        the rule says "a minority of cycles", and the east bus registers (1,024 flops, 53%)
@@ -228,4 +229,4 @@ which checks the rule but not the RTL.
      - Low
      - One rule: a group is gated when its enable is a flop or one gate from flops and it
        idles on at least 40% of cycles. ``east_data`` is gated under it.
-     - The power check, per unit (run r14).
+     - The power check, per unit (run r14), and per cell class (run r15).

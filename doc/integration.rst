@@ -34,8 +34,8 @@ control pins, then its lower half. The north edge has no pins.
 Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 5 fF. Keep
 the top's drivers and loads at or inside these.
 
-The clocks enter at these points of the finished layout (run r12), in um from the die's
-southwest corner:
+The clocks enter at these points of the finished layout (run r15; the same in releases 1.0 and
+1.1), in um from the die's southwest corner:
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +78,10 @@ Clocks
      - Configuration clock
 
 The clocks are asynchronous to each other. Inside the block each clock has at most 380 ps
-of insertion delay and 60 ps of skew. The finished layout (run r12) gives these insertion
-delays from the clock pin to the register clock pins, without derates. The macros' clock pins
-and the clock gates are left out of the counts.
+of insertion delay and 60 ps of skew. The finished layout of release 1.1 (run r15) gives these
+insertion delays from the clock pin to the register clock pins, without derates. The macros'
+clock pins and the clock gates are left out of the counts; the registers behind the gates are
+in them.
 
 .. list-table::
    :header-rows: 1
@@ -90,29 +91,29 @@ and the clock gates are left out of the counts.
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``core_clk``
-     - 30,813
-     - 252.3 / 266.9 / 293.8
-     - 171.0 / 182.6 / 203.2
+     - 30,837
+     - 296.3 / 320.4 / 353.2
+     - 199.9 / 216.4 / 245.9
    * - ``rx_clk0``
      - 1,171
-     - 103.8 / 110.4 / 116.6
-     - 65.1 / 70.0 / 74.0
+     - 91.0 / 98.4 / 105.5
+     - 54.5 / 60.7 / 64.9
    * - ``rx_clk1``
      - 1,171
-     - 118.8 / 125.1 / 131.7
-     - 75.9 / 80.2 / 85.1
+     - 89.1 / 95.3 / 103.0
+     - 55.9 / 60.5 / 65.2
    * - ``rx_clk2``
      - 1,171
-     - 96.3 / 102.3 / 108.2
-     - 61.9 / 65.6 / 69.6
+     - 88.1 / 94.4 / 101.9
+     - 53.1 / 58.9 / 63.6
    * - ``rx_clk3``
      - 1,171
-     - 159.0 / 168.4 / 176.9
-     - 106.7 / 112.9 / 120.9
+     - 105.5 / 114.0 / 121.4
+     - 63.0 / 69.7 / 75.8
    * - ``reg_clk``
      - 70
-     - 121.6 / 125.0 / 128.6
-     - 82.8 / 85.6 / 88.4
+     - 138.0 / 141.3 / 144.7
+     - 92.0 / 94.3 / 96.7
 
 Port budgets count from the mean clock arrival at the block's registers. Balance the top's
 clock to each block pin against the mean insertion delay, so that the block's port registers
@@ -154,28 +155,28 @@ against this latency at the block's clock pin:
      - FF early / late (ps)
    * - Lane 0 inputs
      - ``rx_clk0``
-     - 99.8 / 120.3
-     - 64.0 / 75.9
+     - 88.7 / 106.6
+     - 55.8 / 65.9
    * - Lane 1 inputs
      - ``rx_clk1``
-     - 115.5 / 136.3
-     - 74.7 / 87.0
+     - 87.1 / 107.0
+     - 55.6 / 67.0
    * - Lane 2 inputs
      - ``rx_clk2``
-     - 92.7 / 112.4
-     - 59.9 / 71.4
+     - 85.0 / 103.3
+     - 53.5 / 63.9
    * - Lane 3 inputs
      - ``rx_clk3``
-     - 156.7 / 183.2
-     - 102.7 / 119.1
+     - 102.4 / 125.8
+     - 61.6 / 74.8
    * - Tool-port outputs, ``tp_ready``, scan ports of chains 0 to 15
      - ``core_clk``
-     - 253.0 / 293.9
-     - 171.2 / 197.5
+     - 312.5 / 358.8
+     - 202.3 / 230.9
    * - Register port inputs and outputs, scan port of chain 20
      - ``reg_clk``
-     - 115.7 / 134.1
-     - 78.8 / 90.8
+     - 131.3 / 151.1
+     - 87.6 / 100.1
 
 An input budget adds the late arrival to its ``-max`` delay and the early arrival to its
 ``-min`` delay. An output budget subtracts the early arrival from ``-max`` and the late one
@@ -209,8 +210,9 @@ Scan
 
 The block has 21 scan chains, each within one clock domain: chains 0 to 15 on ``core_clk``,
 16 to 19 on ``rx_clk0`` to ``rx_clk3`` and 20 on ``reg_clk``. Chain ``n`` runs from
-``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold 1,924 or 1,925 registers, chains 16 to
-19 hold 1,170 and chain 20 holds 69. Hook them up as follows:
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold 1,926 or 1,927 registers, chains 16 to
+19 hold 1,170 and chain 20 holds 69. The test enable of every clock gate is ``scan_en``, so
+every register is clocked while shifting. Hook them up as follows:
 
 - Tie ``scan_en`` low in functional mode. In shift mode hold it high for the whole load and
   unload, with every clock at 100 MHz from the tester.
@@ -228,8 +230,8 @@ What the top provides
   with VDD and VSS alternating, and run north to south over the core. Join every strap: the
   block's static drop was measured with each strap fed.
 - The drop budget. The specification allows 2.5% of the supply on each rail. The block's own
-  drop from its M9 pins to its cells is 1.93% on VDD and 1.39% on VSS in the sign-off ir check
-  of run r12, so the top's grid and bumps may add at most 0.57% on VDD and 1.11% on VSS at
+  drop from its M9 pins to its cells is 1.93% on VDD and 1.35% on VSS in the sign-off ir check
+  of run r15, so the top's grid and bumps may add at most 0.57% on VDD and 1.15% on VSS at
   the block's straps. The macros' power is an estimate from the specification (6 mW per
   256x256 macro and 2 mW per smaller macro), since they have no power view.
 - No top-level signal routing over the block on M1 to M7, and no top power straps on M8 and
@@ -240,6 +242,26 @@ What the top provides
   leave the top's routing room to reach them on M4 (west and east) and M5 (south).
 - Each lane's PHY marks the lane every 4,096 words, on all four lanes of a slice at the same
   word.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 adds clock gates inside the block and keeps the function, the pins, the LEF's
+outline and blockages, the supply straps and the budgets of release 1.0. For the chip top:
+
+- Clocks: ``core_clk`` now passes 53 clock gates and their copies in the tree, and reaches its
+  registers later: 320.4 ps on average at SS (266.9 ps in release 1.0) and 216.4 ps at FF
+  (182.6 ps). Balance the top's ``core_clk`` to the new mean. The lane and register clocks
+  moved by up to 54 ps (``rx_clk3``, now earlier) with their own trees.
+- Budgets: each port group's reference latency changed with the trees (table above), so take
+  the stand-alone constraints and timing models of release 1.1, not those of release 1.0.
+- Power: 185.4 mW on the sustained workload against 234.4 mW (sign-off power check, run r15),
+  so the block's share of the top's power and drop budget falls. The block's own drop is
+  1.93% on VDD and 1.35% on VSS, against 1.93% and 1.39%.
+- Scan: the same 21 chains on the same pins, each two registers longer on ``core_clk``
+  (1,926 or 1,927); the gates pass every clock edge while ``scan_en`` is high.
+- Unchanged: pins and their places, the LEF outline, the M9 straps, the resets and their
+  lengths, and the register map.
 
 Gray bus report
 ---------------
@@ -270,7 +292,7 @@ one set of extraction rules.
 
 The core clock's latency does not enter the spread, since the two clocks are asynchronous.
 The target fails on a miss, and when a bit or a corner cannot be timed. The finished layout
-(run r12) gives, as delivered in ``rb_slice_gray_report.txt``:
+(run r15) gives, as delivered in ``rb_slice_gray_report.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +301,17 @@ The target fails on a miss, and when a bit or a corner cannot be timed. The fini
      - Worst delay, SS / FF (ps)
      - Spread, SS / FF (ps)
    * - 0
-     - 196.6 / 92.7
-     - 28.2 / 13.1
+     - 196.0 / 92.6
+     - 25.0 / 12.0
    * - 1
-     - 196.7 / 93.2
-     - 22.9 / 11.2
+     - 205.6 / 95.7
+     - 34.6 / 15.0
    * - 2
-     - 190.6 / 90.2
-     - 21.0 / 10.3
+     - 191.4 / 90.4
+     - 20.8 / 10.0
    * - 3
-     - 195.6 / 92.1
-     - 22.3 / 10.3
+     - 219.4 / 101.0
+     - 72.8 / 31.4
 
 Hand-off views
 --------------
@@ -299,7 +321,7 @@ flow, merges the GDS, writes the LEF, both timing models and both modes' constra
 Gray bus report afresh, copies the netlist and parasitics, and runs three checks that compare
 the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
 check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
-files and their sizes. The figures in these notes come from the views of run r12.
+files and their sizes. The figures in these notes come from the views of run r15, release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +421,8 @@ may read up to 10 ps worse or 2 ps better than the block:
 - Better only by the error of interpolating the tables and the drive of the clock pins, each
   under 1 ps.
 
-Run r12's models gave, as model minus block (ps):
+Run r15's models gave, as model minus block (ps). Run r12 (release 1.0) read lane 3's inputs
+8.2 ps worse at SS, for the cause above; in run r15 every group agrees within 0.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -410,45 +433,50 @@ Run r12's models gave, as model minus block (ps):
      - Setup FF
      - Hold FF
    * - Lane 0 to 2 inputs, largest
-     - +0.28
-     - -0.44
-     - +0.34
-     - -0.49
+     - +0.30
+     - -0.43
+     - +0.32
+     - -0.47
    * - Lane 3 inputs
-     - -8.16
-     - -0.16
-     - -5.58
-     - -0.09
-   * - Tool-port outputs
+     - +0.52
+     - -0.54
+     - +0.51
      - -0.61
-     - +0.07
-     - -0.13
-     - -0.10
-   * - ``tp_ready``
-     - +0.11
-     - -0.16
-     - +0.06
-     - -0.11
-   * - Register inputs
-     - -0.02
-     - -0.05
-     - +0.01
-     - -0.09
-   * - Register outputs
-     - -0.84
-     - +0.16
-     - -0.25
-     - -0.00
-   * - Scan inputs
-     - +0.12
+   * - Tool-port outputs
      - -0.20
-     - +0.06
-     - -0.18
-   * - Scan outputs
-     - -0.52
-     - +0.06
-     - -0.13
+     - +0.10
+     - -0.16
+     - -0.07
+   * - ``tp_ready``
      - -0.10
+     - +0.06
+     - -0.10
+     - +0.04
+   * - Register inputs
+     - +0.08
+     - -0.09
+     - +0.12
+     - -0.15
+   * - Register outputs
+     - -0.49
+     - +0.01
+     - -0.38
+     - -0.13
+   * - Scan inputs
+     - -0.10
+     - -0.43
+     - -0.33
+     - -0.61
+   * - Scan outputs
+     - -0.64
+     - -0.29
+     - -0.35
+     - -0.35
+
+Without the clock reconvergence credit, the block's worst ``tp_ready`` setup slack at SS is
+0.3 ps (0.2 ps in the model), against +13.8 ps in sign-off with the credit: a top that times the
+model meets the ``tp_ready`` budget with almost nothing to spare, and should hold the budget as
+written.
 
 A slow model written from the placed database, which has no clock tree and no parasitics,
 failed the comparison on 17 of the 20 port groups at SS (run r13 lists the excerpt).

@@ -912,8 +912,9 @@ runs r05 to r10 kept the outline of 309.798 x 222.480 um (core 305.478 x 218.160
 The freeze is lifted for one change alone, the clock gating of release 1.1 (`Clock
 gating`_). Its reason is the release 1.0 power check: 234.4 mW on the sustained workload,
 of which about four fifths of the standard cells' 102.2 mW clock registers that hold their
-value. The testbench, the limits, the pins and the outline stay as released. The RTL freezes
-again at the commit whose whole sign-off run of release 1.1 passes.
+value. The testbench, the limits, the pins and the outline stay as released. The RTL froze
+again at commit ded4374, the last commit that changed ``rtl/`` for release 1.1: the whole
+sign-off run r15 of commit d6013a3, which holds that RTL, passed.
 
 A later change to ``rtl/`` needs a reason from a report, a review row or a failing test,
 named in its commit message and in the run record that follows it.
