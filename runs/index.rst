@@ -157,6 +157,15 @@ judged there.
      - 0
      - 0 on 297 of 713 windows
      - die 309.80 x 222.48 um, 68.1%, 125,789 cells; 185.4 mW
+   * - :doc:`r16_release_1_1`
+     - dc54934
+     - release run of release 1.1, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +2.9 FF (sign-off)
+     - 0
+     - 0 on 143 windows
+     - as r15; release 1.1
 
 The units of the finished layout of release 1.1 (``units.png``, made with ``make picture-units``
 on the layout of run r15):

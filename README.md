@@ -23,19 +23,26 @@ layout is in `runs/`.
 
 Each release is named by its commit; the repository keeps no tags.
 
-**Release 1.1** adds clock gating to release 1.0 at the same function, testbench, limits,
-outline and pins: 53 `rb_clock_gate` instances in the RTL put the port slots, the banks'
-write and read registers, the east buses, the packer's row and the classifier and admission
-staging behind gates (the specification's Clock gating section). Its whole sign-off run r15,
-on a clean clone of commit d6013a3, gave **SIGNOFF PASS** (28 checks passed) with the own
-checks and the hand-off views passing, at 185.4 mW against release 1.0's 234.4 mW. Its
-release run (`--release`) is not yet made, so release 1.1 is not released; see below.
+**Release 1.1** is commit dc54934. It adds clock gating to release 1.0 at the same function,
+testbench, limits, outline and pins: 53 `rb_clock_gate` instances in the RTL put the port
+slots, the banks' write and read registers, the east buses, the packer's row and the
+classifier and admission staging behind gates (the specification's Clock gating section). Its
+release run, `make signoff SIGNOFF_ARGS="--release --out build/release"` on a clean clone of
+that commit with an empty HOME, rebuilt everything from synthesis and gave **SIGNOFF PASS**
+under the release bars (29 checks passed, nothing open, `record` within 2% of
+`runs/signoff.csv`), then passed the own checks and built and checked the hand-off views
+(run r16). Its figures are those of the whole run r15, in every digit: 185.4 mW against
+release 1.0's 234.4 mW, at 21,473 um2 of cells against 22,440. To rebuild it, clone the
+repository, `git checkout dc54934` and run the same command.
 
 **Release 1.0** is commit 64aa055. Its release run gave **SIGNOFF PASS** under the release bars
 (29 checks passed, nothing open) and passed the own checks and the hand-off views (run r13).
 To rebuild it, clone the repository, `git checkout 64aa055`, and run `make signoff
 SIGNOFF_ARGS="--release --out build/release"` with an empty `build/`; it rebuilds everything
 from synthesis (about two hours on four cores), and its figures are those of run r12.
+
+Commits after dc54934 change only documents and records, and build the same finished DEF and
+GDS, byte for byte.
 
 The hand-off views (GDS, LEF, SS and FF timing models, netlist, SPEF, stand-alone constraints
 for `func` and `shift`, the Gray bus report and the figures) come from `make handoff`, and
@@ -77,7 +84,7 @@ see the specification's RTL freeze section), the testbench as released with 1.0,
 constraints for both modes, the flow from synthesis through scan stitching, clock trees with
 gate copies, hold repair, routing, the routed clock trim and timing ECO and fill, with the
 finished netlist proved equal to the RTL, the whole sign-off run of release 1.1 (r15, SIGNOFF
-PASS, `signoff/pending` empty), the project's own checks (Gray buses, clocks, layout
+PASS, `signoff/pending` empty) and its release run (r16), the project's own checks (Gray buses, clocks, layout
 statistics, scan shift through all 21 chains and the four-state check), and the hand-off views
 with their checks (`make handoff`: stand-alone constraints per mode, timing models against the
 block, LEF against the DEF).
@@ -88,8 +95,6 @@ array registers the names that the check's reading of the RTL uses
 
 Open or known to be weak:
 
-- Release 1.1's release run (`make signoff SIGNOFF_ARGS="--release --out build/release"` on a
-  clean clone) is not yet made.
 - Margins of release 1.1: the `core_clk` skew over all sinks at SS is 56.9 ps against 60 (3.1 ps
   to spare), and hold at FF is +2.9 ps in sign-off against +5.3 ps in the flow (run r15).
 - The equivalence of the finished netlist and the RTL is proved in two steps, the placed
