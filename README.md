@@ -124,7 +124,7 @@ the unit testbenches, `signoff run signoff/rb_slice.toml --only lock,design,benc
 the flow from synthesis to the finished design (routing, the routed timing ECO and fill),
 the placement, routing and floorplan checks, the early sign-off of the placed design and the
 equivalence proof of the finished netlist against the RTL, in two steps through the placed netlist.
-A clean clone of commit 6c6557a passed in 26 minutes with an empty HOME.
+A clean clone of commit dc54934 passed in 21 minutes with an empty HOME.
 
 | Command | What it does |
 |---|---|
