@@ -38,7 +38,7 @@ gatesyn ref --top "$DESIGN" "${library_options[@]}" --remove-port scan_out --thr
 
 # Copy the netlist without scan_out
 echo "equiv: netlist $netlist"
-python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out "$netlist" "$work/inputs/netlist.v"
+python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out --tie-scan-inputs "$netlist" "$work/inputs/netlist.v"
 
 # Link the synthesis stages as hints
 cp -al "$(realpath "$stages")" "$work/inputs/stages" 2>/dev/null || cp -a "$(realpath "$stages")" "$work/inputs/stages"

@@ -24,7 +24,7 @@ work=$(realpath "$work")
 echo "equiv: working in $work"
 
 # Copy both netlists without scan_out
-python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out "$placed" "$work/inputs/placed.v"
+python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out --tie-scan-inputs "$placed" "$work/inputs/placed.v"
 python3 "$tools_dir/equiv_netlist.py" --top "$DESIGN" --remove-output scan_out "$netlist" "$work/inputs/netlist.v"
 
 # Fill in the job

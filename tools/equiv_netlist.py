@@ -23,10 +23,29 @@ def remove_output(header, body, port):
     return ",\n    ".join(ports), body
 
 
+# Tie the open scan inputs low
+# The chains are stitched after the clock tree, so the placed netlist's scan flops have SI open. The
+# proof holds scan_en at 0, where SI is not read, but eqcheck refuses an open input.
+def tie_scan_inputs(body):
+    instance = re.compile(r"(\bSDF\w+\s+(?:\\\S+|\w+)\s*\()(.*?\)\s*;)", re.S)
+    tied = 0
+
+    def tie(match):
+        nonlocal tied
+        if re.search(r"\.SI\s*\(", match.group(2)):
+            return match.group(0)
+        tied += 1
+        return match.group(1) + ".SI(1'b0),\n    " + match.group(2)
+
+    body = instance.sub(tie, body)
+    return body, tied
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--tie-scan-inputs", action="store_true")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -45,6 +64,9 @@ def main():
     for port in args.remove_output:
         port_list, body = remove_output(port_list, body, port)
         print(f"equiv_netlist: output {port} removed")
+    if args.tie_scan_inputs:
+        body, tied = tie_scan_inputs(body)
+        print(f"equiv_netlist: {tied} open scan inputs tied low")
 
     with open(args.output, "w") as target:
         target.write(text[:header.start()] + f"module {args.top} ({port_list});" + body + text[body_end:])
