@@ -91,7 +91,7 @@ $(NAMED_NETLIST) $(REGISTER_NAMES) &: $(SYNTH_NETLIST) $(RTL_FILES) scripts/regi
 	@test -s $(NAMED_NETLIST)
 
 # Floorplan, scan flops, taps and power grid
-FLOW_SCRIPTS := $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl power_grid.tcl place.tcl scan_stitch.tcl)
+FLOW_SCRIPTS := $(addprefix flow/,settings.tcl setup.tcl floorplan.tcl macros.tcl pins.tcl scan.tcl power_grid.tcl place.tcl spare_cells.tcl)
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(PNR_RUN) $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 	@test -s $@
@@ -123,9 +123,10 @@ equiv: $(FINAL_DB)
 	$(EQUIV_LAYOUT_RUN) $(PLACED_NETLIST) $(EQUIV_NETLIST) $(EQUIV_DIR)_layout
 
 # Floorplan and scan targets
+# The chains are stitched after the clock tree, so the check reads the finished layout.
 CHECK_FLOORPLAN_ARGS ?=
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
+check-floorplan: $(FINAL_DB)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl \
 	  $(CHECK_FLOORPLAN_ARGS)
 
 clean:
@@ -150,7 +151,7 @@ cts: $(CTS_DB)
 route: $(ROUTED_DB)
 final: $(FINAL_DB)
 
-$(CTS_DB): $(PLACED_DEF) flow/clock.tcl flow/settings.tcl $(SDC_FILES)
+$(CTS_DB): $(PLACED_DEF) flow/clock.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES)
 	$(PNR_RUN) $(BUILD_DIR)/cts.log flow/clock.tcl
 	@test -s $@
 
@@ -185,7 +186,7 @@ ci: model-test unit function final check-place check-floorplan early equiv
 
 # Own checks on the routed design
 # These measure what the sign-off command does not. Each fails on a miss and when it cannot run.
-.PHONY: gray-report clock-report layout-stats scan-sim xcheck own-checks
+.PHONY: gray-report clock-report layout-stats hold-buffers scan-sim xcheck own-checks
 CHECK_DIR ?= $(BUILD_DIR)/checks
 GRAY_REPORT := $(BUILD_DIR)/gray_report.txt
 FINAL_DEF := $(BUILD_DIR)/final.def
@@ -203,11 +204,17 @@ clock-report: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(PNR_RUN) $(CHECK_DIR)/clock_report.log scripts/clock_report.tcl
 
-# Utilization and the SLVT share
-LAYOUT_STATS_ARGS ?=
+# Utilization, the SLVT share and the spare cells
+LAYOUT_STATS_ARGS ?= --spare-cells 425
 layout-stats: $(FINAL_DB)
 	python3 scripts/check_layout_stats.py --def $(FINAL_DEF) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  $(LAYOUT_STATS_ARGS)
+
+# Hold buffers by the pins that they end at
+HOLD_BUFFERS_MAX ?= 8000
+hold-buffers: $(FINAL_DB)
+	python3 scripts/hold_buffers.py --netlist $(FINAL_NETLIST) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --max $(HOLD_BUFFERS_MAX)
 
 # Shift a pattern through every chain of the routed netlist with Verilator
 scan-sim: $(FINAL_DB)
@@ -224,11 +231,11 @@ xcheck:
 
 own-checks:
 	@failed=""; \
-	for target in gray-report clock-report layout-stats scan-sim xcheck; do \
+	for target in gray-report clock-report layout-stats hold-buffers scan-sim xcheck; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: all five passed"
+	echo "own-checks: all six passed"
 
 # GDS
 # The kit has no layout for the fakeram and fakeregfile macros, so they stay empty cells, which the decks

@@ -20,8 +20,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Derate for on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# The factors are kept in variables, so that the flow's clock trim, which reads the tree without derates,
+# can put these back.
+set ::ocv_derate_early 0.95
+set ::ocv_derate_late 1.05
+set_timing_derate -early $::ocv_derate_early
+set_timing_derate -late $::ocv_derate_late
 
 # Derate the macros by 10%
 # The kit has only a typical view of these macros, so they take twice the cells' derate.

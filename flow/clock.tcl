@@ -85,21 +85,54 @@ while {[llength $pending] > 0} {
 }
 puts "clock: core_clk has [llength $leaf_nets] leaf nets"
 
+# Read a pin's rising core_clk arrival at the slow corner
+proc clock_arrival {pin_name {required 1}} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  set at [string first "(core_clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+    if {$required} {
+      error "clock: no core_clk arrival at $pin_name"
+    }
+    return ""
+  }
+  return $late
+}
+
+# Find the earliest register arrival of the core clock
+# The tree is timed propagated and without the OCV derates, as the 60 ps skew limit counts.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set register_window {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set arrival [clock_arrival "[$inst getName]/CLK" 0]
+  if {$arrival ne ""} {
+    lappend register_window $arrival
+  }
+}
+set earliest_register [tcl::mathfunc::min {*}$register_window]
+puts [format "clock: core_clk reaches its %d registers from %.1f ps, slow corner" [llength $register_window] \
+  $earliest_register]
+
 # Hang each macro clock pin on the register tree
 # A macro clock pin loads as much as 40 register clock pins, so each gets a buffer of its own beside it,
-# fed from the net above the nearest leaf buffer. The macro then sits at the leaves' depth.
+# fed at first from the input net of the nearest leaf buffer. That buffer takes about 33 ps into the
+# pin at the slow corner, so the macro would be the tree's latest sink, while its inputs ask 50 ps of
+# hold. The buffer is then moved to an earlier net nearby.
 set leaf_drivers {}
 foreach net $leaf_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      set input_net [[[$iterm getInst] findITerm A] getNet]
-      lappend leaf_drivers [list $input_net $x $y]
+      lappend leaf_drivers [list [[[$iterm getInst] findITerm A] getNet] $x $y]
     }
   }
 }
 set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
 set supply_nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
+set macro_buffers {}
 set count 0
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -127,10 +160,78 @@ foreach iterm $macro_pins {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $iterm]
   incr count
-  puts [format "clock: %s/%s on %s through %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [$buffer getName]]
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Move each macro's buffer to an earlier net of the tree
+# The candidates are the tree's nets whose buffer stands within $macro_clock_reach um of the macro's
+# buffer, other than nets of $macro_clock_weak_drivers, whose added load would delay every register
+# below them. A candidate's arrival at the macro is its buffer's output arrival plus the delay from
+# the first net's buffer output to the macro pin. The buffer takes the earliest candidate that keeps
+# the macro no more than $macro_clock_lead ps ahead of the earliest register.
+set tree_buffers {}
+set pending [list $core_port_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match macro_clock_buffer_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend pending $output
+    if {[[$inst getMaster] getName] ni $macro_clock_weak_drivers} {
+      lassign [[$inst findITerm Y] getAvgXY] found x y
+      lappend tree_buffers [list $inst $output $x $y [clock_arrival "[$inst getName]/Y"]]
+    }
+  }
+}
+puts "clock: [llength $tree_buffers] tree buffers can feed a macro buffer"
+set reach [ord::microns_to_dbu $macro_clock_reach]
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set first_net [[$buffer findITerm A] getNet]
+  set first_driver {}
+  foreach net_iterm [$first_net getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set first_driver [$net_iterm getInst]
+    }
+  }
+  set offset [expr {[clock_arrival $pin_name] - [clock_arrival "[$first_driver getName]/Y"]}]
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  set best_net $first_net
+  set best_arrival [clock_arrival $pin_name]
+  foreach candidate $tree_buffers {
+    lassign $candidate inst net x y arrival
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} continue
+    set predicted [expr {$arrival + $offset}]
+    if {$predicted < $earliest_register - $macro_clock_lead || $predicted >= $best_arrival} continue
+    set best_net $net
+    set best_arrival $predicted
+  }
+  if {$best_net ne $first_net} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $best_net
+  }
+  puts [format "clock: %s on %s through %s, about %.1f ps" $pin_name [$best_net getName] [$buffer getName] \
+    $best_arrival]
+}
+set_timing_derate -early $::ocv_derate_early
+set_timing_derate -late $::ocv_derate_late
+detailed_placement
+
+# Stitch the scan chains from the tree's leaf nets
+# The hops from the scan ports to the chains' first flops and on to scan_out are long, so they get the
+# slew and capacitance repair that the rest of the design had at placement.
+source [file join $flow_dir scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 estimate_parasitics -placement
@@ -146,7 +247,9 @@ estimate_parasitics -placement
 # Repair setup, then hold
 # The macros' Liberty asks 50 ps of hold on every input, which hold repair pads along with the scan paths.
 repair_timing -setup -setup_margin $setup_margin_cts
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_cts
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -40,7 +40,10 @@ source [file join $flow_dir clock_trim.tcl]
 
 # Repair the last misses on extracted wires
 # The routed repair is the router's own command, so it stands in the hook that the tools' make include names.
+# The delay cells are freed for it, as for the hold repair of the earlier stages.
+unset_dont_use $hold_delay_cells
 source $::env(ECO_REPAIR_HOOK)
+set_dont_use $hold_delay_cells
 
 # Fill every empty site
 # Fill and every cell added since the floorplan are tied to the supplies again.

@@ -94,6 +94,12 @@ handoff: $(HANDOFF_DB) gds abstract gray-report $(HANDOFF_SDC)
 	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(GRAY_REPORT) $(HANDOFF_DIR)/$(DESIGN)_gray_report.txt
+	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+
+# List the spare cells with their masters and places in um
+	awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 ~ /^spare_/ { for (i = 1; i <= NF; i++) if ($$i == "(") { printf "%s %s %.3f %.3f\n", $$2, $$3, $$(i+1) / dbu, $$(i+2) / dbu; break } }' \
+	  $(FINAL_DEF) > $(HANDOFF_DIR)/$(DESIGN)_spare_cells.txt
 
 # Run the three checks, and fail if any fails or cannot run
 	@failed=""; \
@@ -105,7 +111,8 @@ handoff: $(HANDOFF_DB) gds abstract gray-report $(HANDOFF_SDC)
 # Fail on a missing or empty view
 	@missing=""; \
 	for name in $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v $(DESIGN).spef \
-	  $(notdir $(HANDOFF_SDC)) $(DESIGN)_gray_report.txt $(DESIGN)_figures.txt; do \
+	  $(notdir $(HANDOFF_SDC)) $(DESIGN)_gray_report.txt $(DESIGN)_figures.txt $(DESIGN)_scan_chains.txt \
+	  $(DESIGN)_spare_cells.txt; do \
 	  [ -s $(HANDOFF_DIR)/$$name ] || missing="$$missing $$name"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, missing or empty:$$missing"; exit 1; fi

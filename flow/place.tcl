@@ -8,8 +8,9 @@ global_placement -density $place_density -timing_driven
 write_db $build_dir/global.odb
 write_def $build_dir/global.def
 
-# Stitch the scan chains
-source [file join $flow_dir scan_stitch.tcl]
+# Lay in the spare cells
+# The chains are stitched after the clock tree, from its leaf nets (flow/clock.tcl).
+source [file join $flow_dir spare_cells.tcl]
 
 # Buffer every port
 # Sign-off wants a buffer between each port and the logic behind it, and later repair would take a

@@ -75,7 +75,9 @@ foreach inst [$block getInsts] {
 # Repair timing on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_route
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_route
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

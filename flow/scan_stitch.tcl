@@ -78,16 +78,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend chain_clocks rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
 
-# Sort the scan flops of each clock along the curve
-# The curve starts at the southwest corner, beside the scan ports.
+# Group the scan flops of each clock by their clock leaf net
+# The chains are stitched after the clock tree, so that a hop joins two flops on one leaf net, which the
+# tree clocks within a few picoseconds of each other, wherever it can. A leaf net is the net on a flop's
+# CLK pin: a leaf buffer's, or a clock gate copy's. Spare cells are no part of any chain.
 set die [$block getDieArea]
 set curve_order 9
 set curve_cell [expr {double(max([$die dx], [$die dy])) / (1 << $curve_order)}]
-set flops [dict create]
+proc curve_point {x y} {
+  global curve_cell curve_order
+  set x [expr {min(int($x / $curve_cell), (1 << $curve_order) - 1)}]
+  set y [expr {min(int($y / $curve_cell), (1 << $curve_order) - 1)}]
+  return [hilbert_index $curve_order $x $y]
+}
+set clusters [dict create]
+set leaves_of [dict create]
 set faults {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {[string match spare_* [$inst getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  set source [clock_source $leaf]
   if {$source eq {}} {
     lappend faults "[$inst getName] has no clock port behind its CLK pin"
     continue
@@ -101,9 +112,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set x [expr {min(int($x / $curve_cell), (1 << $curve_order) - 1)}]
-  set y [expr {min(int($y / $curve_cell), (1 << $curve_order) - 1)}]
-  dict lappend flops $clock [list [hilbert_index $curve_order $x $y] $inst]
+  set leaf_name [$leaf getName]
+  if {![dict exists $clusters $leaf_name]} {
+    dict lappend leaves_of $clock $leaf_name
+  }
+  dict lappend clusters $leaf_name [list [curve_point $x $y] $x $y $inst]
 }
 
 # Stop on a flop that no chain can take
@@ -115,14 +128,33 @@ if {[llength $faults] > 0} {
   error "scan: [llength $faults] flops cannot be stitched"
 }
 
-# Cut each clock's list into its chains
-# The core clock's flops are split into 16 runs whose lengths differ by one at most.
+# Order each clock's flops cluster by cluster
+# The clusters follow the curve through their centroids, which starts at the southwest corner beside the
+# scan ports, and the flops of a cluster follow it too. A hop between clusters is the only one that
+# sees the tree's skew.
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
-  set sorted {}
-  foreach entry [lsort -integer -index 0 [dict get $flops $clock]] {
-    lappend sorted [lindex $entry 1]
+  set ordered_clusters {}
+  foreach leaf [dict get $leaves_of $clock] {
+    set members [dict get $clusters $leaf]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set centre [curve_point [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    lappend ordered_clusters [list $centre $leaf [lsort -integer -index 0 $members]]
   }
+  set sorted {}
+  foreach cluster [lsort -integer -index 0 $ordered_clusters] {
+    foreach member [lindex $cluster 2] {
+      lappend sorted [lindex $member 3]
+    }
+  }
+  puts "scan: $clock has [llength $sorted] flops on [llength $ordered_clusters] leaf nets"
+
+  # Cut the list into the clock's chains, whose lengths differ by one at most
   set count [llength [lsearch -all -exact $chain_clocks $clock]]
   set first 0
   for {set part 0} {$part < $count} {incr part} {
@@ -160,6 +192,30 @@ proc port_net {block name} {
   return $net
 }
 
+# Buffer a scan input port
+# The ports had no loads when the other ports were buffered, so each gets its buffer here, beside its pin.
+proc port_load_net {block name} {
+  set net [port_net $block $name]
+  if {[llength [$net getITerms]] > 0} {
+    error "scan: $name already has loads"
+  }
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set output_net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  foreach supply {VDD VSS} {
+    set supply_pin [$buffer findITerm $supply]
+    $supply_pin connect [$block findNet $supply]
+    $supply_pin setSpecial
+  }
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + 1000}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output_net
+}
+
 # Find a flop's QN net, making one if QN is open
 proc output_net {block inst} {
   set iterm [$inst findITerm QN]
@@ -177,15 +233,25 @@ proc output_net {block inst} {
 set chain_file [open [file join $build_dir chains.txt] w]
 set lengths {}
 set used [dict create]
+set leaf_hops 0
+set cross_hops 0
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set clock [lindex $chain_clocks $chain]
   dict incr used $clock
   set part [expr {[dict get $used $clock] - 1}]
   set members [end_on_plain_stage [lindex [dict get $chains $clock] $part]]
 
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [port_load_net $block "scan_in\[$chain\]"]
   set position 0
+  set previous_leaf ""
   foreach inst $members {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr cross_hops
+    } elseif {$previous_leaf ne ""} {
+      incr leaf_hops
+    }
+    set previous_leaf $leaf
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
       $si disconnect
@@ -208,8 +274,11 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   }
   set buffer_input [$port_driver findITerm A]
   set tie_net [$buffer_input getNet]
+  set kept [$port_driver isDoNotTouch]
+  $port_driver setDoNotTouch 0
   $buffer_input disconnect
   $buffer_input connect $previous
+  $port_driver setDoNotTouch $kept
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
@@ -227,3 +296,4 @@ foreach length $lengths {
   incr total $length
 }
 puts "scan: $total flops on [llength $lengths] chains, order in [file join $build_dir chains.txt]"
+puts "scan: $leaf_hops hops within a leaf net, $cross_hops between leaf nets"

@@ -82,9 +82,42 @@ set scan_flop_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_keep_plain {*rst_sync.reset_q1*}
+set scan_port_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set place_density 0.65
+
+# Spare cells for metal-only changes
+# One group beside each unit, with the flops on that unit's clock, and beside its pins for a tool port.
+# The delay cells pad the hold of a changed path, since a metal-only change can add no cell. ASAP7 has no multiplexer cell, so the group's multiplexer is an AO22 whose select takes one of
+# the group's inverters.
+set spare_groups {
+  u_port0 core_clk {^tp_[a-z]+0(\[|$)} u_port1 core_clk {^tp_[a-z]+1(\[|$)}
+  u_port2 core_clk {^tp_[a-z]+2(\[|$)} u_port3 core_clk {^tp_[a-z]+3(\[|$)}
+  u_port4 core_clk {^tp_[a-z]+4(\[|$)} u_port5 core_clk {^tp_[a-z]+5(\[|$)}
+  u_port6 core_clk {^tp_[a-z]+6(\[|$)} u_port7 core_clk {^tp_[a-z]+7(\[|$)}
+  u_bank0 core_clk - u_bank1 core_clk - u_bank2 core_clk - u_bank3 core_clk -
+  u_admission core_clk - u_pack core_clk -
+  u_link core_clk - u_desc0 core_clk - u_desc1 core_clk -
+  u_free_list core_clk - u_classifier core_clk - u_align core_clk -
+  u_lane0 rx_clk0 - u_lane1 rx_clk1 - u_lane2 rx_clk2 - u_lane3 rx_clk3 -
+  u_reg_port reg_clk -
+}
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  inv   INVx2_ASAP7_75t_R   2
+  buf   BUFx4_ASAP7_75t_R   1
+  mux   AO22x1_ASAP7_75t_R  1
+  flop  SDFHx1_ASAP7_75t_R  2
+  delay HB4xp67_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
 
 # Placement timing repair
 set setup_margin_place 10
@@ -99,10 +132,19 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 40
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_lead 10
+set macro_clock_reach 60
+set macro_clock_weak_drivers {BUFx4_ASAP7_75t_SL}
 
 # Timing repair after the tree
 set setup_margin_cts 10
 set hold_margin_cts 10
+
+# Delay cells for hold repair
+# The HB cells are barred with the other weak cells, and freed for hold repair alone. At the fast corner
+# HB4xp67 gives about 34 to 48 ps for the area of a BUFx4, which gives 18 to 25 ps, and BUFx2 13 to 19 ps
+# for 70% of it (Liberty, fast corner, small loads).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global route
 # Pairs of layer and share of its capacity held back.
@@ -122,10 +164,10 @@ set fill_cells {
 }
 
 # Clock tree trim on the routed design
-# Leaf drivers step along these sizes, one list a family and flavour, until the core clock's skew
+# Tree cells step along these sizes, one list a family and flavour, until the core clock's skew
 # over all sinks at the slow corner is within the trim's aim, which leaves 10 ps of the 60 ps limit.
 set clock_trim_skew 50.0
-set clock_trim_rounds 3
+set clock_trim_rounds 5
 set clock_trim_sizes {}
 foreach vt {R L SL} {
   lappend clock_trim_sizes [lmap size {4 6f 8 10 12f 16f} {string cat BUFx$size _ASAP7_75t_ $vt}]

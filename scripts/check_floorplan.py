@@ -318,7 +318,10 @@ def check_layers(report, design, settings):
 
 def check_scan(report, design, pins, allow_unstitched):
     components = design["components"]
-    scan_flops = {name for name, (master, place) in components.items() if master.startswith("SDF")}
+    scan_flops = {name for name, (master, place) in components.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
+    spare_flops = {name for name, (master, place) in components.items()
+                   if master.startswith("SDF") and name.startswith("spare_")}
     driver = {}
     loads = {}
     for net, connections in design["nets"].items():
@@ -378,7 +381,16 @@ def check_scan(report, design, pins, allow_unstitched):
     unchained = len(scan_flops) - len(stitched)
     if unchained:
         faults.append(f"{unchained} scan flops are on no chain")
-    report.item("scan", not faults, f"{len(stitched)} scan flops on {len(CHAIN_CLOCKS)} chains"
+
+    # Spare flops must stay off the chains, with SI, SE and D on a tie
+    for name in sorted(spare_flops):
+        for pin in ("SI", "SE", "D"):
+            net = loads.get((name, pin))
+            tie = driver.get(net, (None, None))[0]
+            if tie is None or tie == "PIN" or not components[tie][0].startswith("TIELO"):
+                faults.append(f"spare flop {name} has {pin} on {net}, not on a tie")
+    report.item("scan", not faults, f"{len(stitched)} scan flops on {len(CHAIN_CLOCKS)} chains, "
+                f"{len(spare_flops)} spare flops tied off"
                 + ("; " + ", ".join(faults[:5]) if faults else ""))
 
 

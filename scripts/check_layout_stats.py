@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--max-slvt", type=float, default=32.0, help="SLVT share of cells, percent")
     parser.add_argument("--max-utilization", type=float, default=None, help="percent, not judged unless given")
+    parser.add_argument("--spare-cells", type=int, default=None, help="spare cells expected, not judged unless given")
     args = parser.parse_args()
 
     # Read the views and the routed layout
@@ -120,6 +121,9 @@ def main():
     fill_area = 0.0
     flavours = {name: [0, 0.0] for name in FLAVOUR_NAMES.values()}
     others = 0
+    spare_count = 0
+    spare_area = 0.0
+    spare_groups = set()
     for name, master in components:
         view = macros.get(master)
         if not view or not view["size"]:
@@ -136,6 +140,11 @@ def main():
             area["taps"] += size
             continue
         area["cells"] += size
+        if name.startswith("spare_"):
+            spare_count += 1
+            spare_area += size
+            if master.startswith("TIELO"):
+                spare_groups.add(name)
         match = FLAVOUR.search(master)
         if match:
             flavours[FLAVOUR_NAMES[match.group(1)]][0] += 1
@@ -170,11 +179,17 @@ def main():
     print()
     slvt_share = 100.0 * flavours["SLVT"][0] / max(cells, 1)
 
+    # Count the spare cells
+    print(f"layout-stats: {spare_count} spare cells in {len(spare_groups)} groups, {spare_area:.1f} um2 "
+          f"({100.0 * spare_area / max(area['cells'], 1e-9):.2f}% of the cell area)")
+
     # Judge against the limits
     if cells == 0:
         failures.append("no standard cells were counted")
     if slvt_share > args.max_slvt:
         failures.append(f"SLVT is {slvt_share:.1f}% of cells, over {args.max_slvt:.1f}%")
+    if args.spare_cells is not None and spare_count != args.spare_cells:
+        failures.append(f"{spare_count} spare cells, the plan has {args.spare_cells}")
     if args.max_utilization is not None and utilization > args.max_utilization:
         failures.append(f"utilization is {utilization:.1f}%, over {args.max_utilization:.1f}%")
     for failure in failures:

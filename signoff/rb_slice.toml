@@ -26,6 +26,18 @@ max = 205.0
 figure = "cell_area_um2"
 max = 22440.0
 
+# Goals of release 1.2
+# Stitching the chains after the clock tree and clocking the macros one tree stage earlier must take the
+# cell area, spare cells included, to 20,500 um2, and keep the power within 1% of release 1.1's 185.4 mW
+# on the same workload run.
+[[goal]]
+figure = "cell_area_um2"
+max = 20500.0
+
+[[goal]]
+figure = "power_mw"
+max = 187.3
+
 # Power sources
 # No sources are given, so the drop is measured with every M9 strap fed. The M9 straps are the block's supply
 # pins, and the integration notes (What the top provides) hold the block's own drop to 2.5% from those pins.
