@@ -8,7 +8,12 @@ row below is a fault that could be shown with its failing case. The first ten ro
 the first reading. Rows 11 to 15 come from a second reading of the fixed plan. Rows 16 to 21
 come from a reading of the clock gating plan of release 1.1, by a reader new to the plan, with
 the concrete cases of a slot read while its enable changes, a core reset in mid-cell, the
-shift mode and the tree's balance. Every fix is in the specification.
+shift mode and the tree's balance. Rows 22 to 30 come from a reading of the release 1.2 layout
+plan (scan order after the tree, macro clocking, hold repair and spare cells) by a reader new to
+it, with the concrete cases of a hop from a gated group to an ungated one, a chain that crosses
+from one bank to the next, shift at FF with ``scan_en`` at 1, a spare flop that the tree builder
+takes as a sink and macros clocked earlier. Rows 31 to 34 come from the trial layouts of
+run r17. Every fix is in the specification or the integration notes.
 
 A run named in the last column is a run of the self-checking testbench (``workload``,
 ``lanes_ppm``, ``resets``, ``resets_together``, ``congestion``, ``lane_errors``,
@@ -230,3 +235,107 @@ which checks the rule but not the RTL.
      - One rule: a group is gated when its enable is a flop or one gate from flops and it
        idles on at least 40% of cycles. ``east_data`` is gated under it.
      - The power check, per unit (run r14), and per cell class (run r15).
+   * - 22
+     - A test program that takes the chain order of release 1.1 to release 1.2. The chains now
+       follow the tree's leaf clusters, so every unload compare fails after a chain's first hop
+       between clusters, and the hand-off views held no chain list.
+     - Medium
+     - The hand-off views hold ``rb_slice_scan_chains.txt``, the renamed chain list that the scan
+       shift check compares with the finished netlist, and the integration notes say that each
+       release has its own order.
+     - ``make handoff`` fails if the chain list is missing or empty, and ``make scan-sim``
+       compares it with the finished netlist (run r18).
+   * - 23
+     - A fix in bank 1 that needs one new register from a spare flop. The flop has no reset and
+       an inverting output, its ``SE`` and ``SI`` stay tied, repair steps would add cells, a path
+       between clock domains needs a crossing constraint, and the proof must pair the flop with
+       the new RTL register.
+     - Medium
+     - The integration notes give the seven steps of a metal-only change, each of these among
+       them.
+     - Not run: no metal-only change has been made on this block.
+   * - 24
+     - A spare flop whose capturing register lies at the late end of the tree's window. Hold at
+       FF misses by about 44 ps, and the group's buffer and inverters give about 39 ps, none of
+       them free if the fix uses them.
+     - Medium
+     - Each group also holds two ``HB4xp67`` delay cells, about 40 to 50 ps each at FF, for
+       5 um2 over the 25 groups.
+     - ``make layout-stats`` counts 425 spare cells (run r18). The trial change of row 23 is not
+       run.
+   * - 25
+     - Setup into the five register files, which the centre logic writes through multiplexers,
+       after their clocks move earlier. The plan argued only from the bank macros' channel
+       registers.
+     - Medium
+     - Run r17 gives the setup slack at SS into every macro, register files included, against
+       release 1.1.
+     - Sign-off slack check (run r18) and the table of run r17.
+   * - 26
+     - The release 1.1 clock table gave 30,837 ``core_clk`` registers, 13 more than the chained
+       flops and the unscanned reset stage, with a late end equal to the macros'. It counted the
+       macros' clock pins, so the register window could not be read from it.
+     - Low
+     - The integration notes give registers and macro clock pins in separate rows.
+     - The own clock report of run r18.
+   * - 27
+     - A chain cut that makes a flop at the late end of the tree the first or last register of a
+       scan port path, outside the 30 ps rule for port registers.
+     - Low
+     - The rule covers the functional ports, whose budgets are a few hundred picoseconds. The
+       scan ports have a quarter of the 10 ns shift period, and the specification says so.
+     - Sign-off clocks and slack checks in the shift mode (run r18).
+   * - 28
+     - A hop between two SLVT output registers of a tool port. Their clock-to-output at FF is
+       23 to 28 ps, so with the 8 ps uncertainty such a hop can fall under the 10 ps margin after
+       the tree and get a pad, which the plan did not count.
+     - Low
+     - None. These pads are hold buffers like any other, and run r17 gives their count.
+     - The hold buffer count of runs r17 and r18.
+   * - 29
+     - The ECO stage's 5 ps hold margin was set from buffer pads, while delay cells change their
+       delay with load several times faster, and the ECO stage's repair still had them barred.
+     - Low
+     - The delay cells are freed for the ECO stage's hold repair too. The gap between the ECO
+       stage's hold and sign-off's is measured on the first whole run, and the margin is raised
+       if it exceeds 3 ps.
+     - Run r18.
+   * - 30
+     - The 50 spare flops are registers that the RTL lacks. The plan did not say how the
+       equivalence checks treat them.
+     - Low
+     - Their outputs are open, so no compared point depends on them, and the specification says
+       how each check treats them.
+     - Sign-off equiv, rtl, structure and crossings checks on a trial layout with spare cells
+       (run r17), ``make equiv`` and the whole run r18.
+   * - 31
+     - Macros hung a fixed number of tree levels above their nearest leaf. In one trial a macro
+       was fed from a net of a small trunk buffer, which delayed every register below it, and
+       another became the earliest sink. The core clock's skew at SS reached 68.2 ps after the
+       trim.
+     - High
+     - Each macro's buffer takes the earliest nearby tree net, other than a net of a small
+       trunk buffer, that keeps it no more than 10 ps ahead of the earliest register. The routed
+       trim sizes any tree cell whose sinks all lie in one tail, not only leaf drivers.
+     - The flow's trim report and the own clock report at SS and FF (runs r17 and r18).
+   * - 32
+     - A spare flop of bank 1 among gated groups got a leaf of its own and became the latest
+       sink at 347.4 ps.
+     - Low
+     - None beyond the routed trim, which takes spare flops as sinks like any register.
+     - The own clock report over all sinks (run r18).
+   * - 33
+     - The tool ports' spare groups, placed at the centroid of each port's cells, stood 100 to
+       160 um from the port's pins, too far to mend a ``tp_ready`` path.
+     - Medium
+     - A port's group stands at the port's cell nearest to the centroid of the port's pins.
+     - The spare cell list of the hand-off views (run r18).
+   * - 34
+     - The hops from ``scan_in`` to a chain's first flop and from its last flop to ``scan_out``
+       run up to about 400 um, and the flow times them at the core clock's period, since its
+       constraints leave ``scan_en`` free. ``scan_out[10]`` started the repair after the tree at
+       -223.8 ps.
+     - Low
+     - None. The flow's repair closes these paths, and sign-off times them in the shift mode at
+       10 ns.
+     - Setup after the tree and at sign-off (runs r17 and r18).

@@ -220,6 +220,55 @@ every register is clocked while shifting. Hook them up as follows:
   own clock. The budgets give each scan port a quarter of its clock's period.
 - Hold every reset pin high while shifting, as ``make scan-sim`` does when it shifts a pattern
   through every chain of the finished netlist. Shift with a reset pin low was not simulated.
+- Take the order of the registers in each chain from ``rb_slice_scan_chains.txt`` of the
+  release that you test. Each line gives the chain, the position from ``scan_in`` (0 is the
+  first register) and the register's instance name in ``rb_slice.v``. Every scan flop has only
+  an inverting output, so a bit held at position ``k`` reaches ``scan_out`` inverted once for
+  each register from ``k`` to the end of the chain.
+
+From release 1.2 the chains are stitched after the clock tree, register by register within
+each leaf of the tree, so the order follows the tree and changes with every layout. Release
+1.1's chain list does not fit the layout of release 1.2.
+
+Spare cells
+-----------
+
+The layout holds 425 spare cells in 25 groups, one beside each unit and, for a tool port,
+beside its pins, for a metal-only change. ``rb_slice_spare_cells.txt`` lists each with its
+cell and its place in um. A group holds two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an
+``OAI21x1``, an ``AOI22x1``, an ``OAI22x1``, two ``INVx2``, a ``BUFx4``, an ``AO22x1`` (a
+multiplexer with one of the inverters on its select), two ``SDFHx1``, two ``HB4xp67`` delay
+cells and the ``TIELOx1`` that ties every spare input. Outputs are open. The spare flops are
+clocked by their unit's clock and are sinks of the tree, with ``D``, ``SI`` and ``SE`` tied
+low, and they are on no scan chain. A spare inverter whose input stays on the tie gives a
+constant 1.
+
+A metal-only change keeps every cell and its place, so that the base layers stay as released.
+Make it as follows:
+
+1. Patch the RTL, and map the change onto the spare cells of the nearest group. The spare
+   flop has no reset and only an inverting output, so fold a synchronous reset into ``D``
+   with a spare gate, and the inversion into the logic that reads it or into a spare
+   inverter. A fix that crosses clock domains also needs its crossing scheme and a bounded
+   delay in the constraints, with a written reason, like the existing crossings.
+2. In the finished database, lift the spares' dont-touch mark, disconnect the used inputs from
+   the group's tie net ``spare_<unit>_lo``, connect them and the outputs to the nets of the
+   fix, and set the mark again.
+3. Leave ``SE`` and ``SI`` of a used spare flop on the tie. The new register is then on no
+   chain, so the chain list and the patterns stay valid, and the test program must treat it as
+   an unscanned register.
+4. Route only the touched nets again: incremental global routing, each touched net's wires
+   removed, then detailed routing.
+5. Time both modes at SS and FF on extracted wires with no repair step, since repair adds
+   cells. Pad a hold miss with the group's delay cells and buffer, which give about 60 ps at
+   FF together.
+6. Prove the changed netlist equal to the patched RTL. In the proof's copy of the netlist,
+   give each used spare flop the name of the register that the patch adds, as ``make equiv``
+   does for the array registers.
+7. Sign the result off with a frozen-layout table that keeps the placement and the base layers
+   and lets only the spare cells' connections change.
+
+No metal-only change has been made on this block, so these steps have not been run.
 
 What the top provides
 ---------------------

@@ -700,8 +700,9 @@ The kit's views of these macros are typical only, so every figure that depends o
 estimate, and they take a 10% derate. Their clock-to-output is 218 ps before derate, so each
 read output is registered beside the macro, about 300 ps with derate. They need 50 ps of hold
 on every input, so each macro input gets either about five hold buffers or a falling-edge
-launch register beside the macro. The choice is made from a placed trial and recorded with
-its reason in the run record.
+launch register beside the macro. Releases 1.0 and 1.1 took the hold buffers, since the RTL
+kept rising-edge registers. Release 1.2 clocks each macro earlier in the tree, up to 10 ps
+ahead of the earliest register, and pads what remains with delay cells (`Hold repair`_).
 
 
 Crossings
@@ -817,10 +818,198 @@ Scan
 
 All flops except the first stages of the reset synchronizers are scan flops (``SDFH``,
 inverting). There are 21 chains, each within one domain: 0 to 15 on ``core_clk``, 16 to 19 on
-``rx_clk0`` to ``rx_clk3``, and 20 on ``reg_clk``. They are stitched by location after the
-first global placement. Falling-edge flops, if any, come first in their chain. In shift mode
-``scan_en`` is 1 and every clock runs at 100 MHz from the tester. ``scan_out`` is tied low in
-the RTL and the scan ports are listed as inserted.
+``rx_clk0`` to ``rx_clk3``, and 20 on ``reg_clk``. In shift mode ``scan_en`` is 1 and every
+clock runs at 100 MHz from the tester. ``scan_out`` is tied low in the RTL and the scan ports
+are listed as inserted.
+
+The chains are stitched once the clock tree is built, from its leaf nets, and before any hold
+repair. A leaf net is the net on a flop's clock pin, driven by a leaf buffer or by a copy of a
+clock gate, and its flops form one leaf cluster. Two flops of one cluster are clocked within a
+few picoseconds of each other at either corner, so a hop between them needs no hold cell. A
+hop between clusters sees the tree's skew, which is up to 60 ps, and the hold uncertainty of
+8 ps. Release 1.0 and 1.1 stitched the chains by location after the first global placement,
+before the tree existed, and two hops in three joined flops on different leaf nets. Release
+1.1 carried 15,000 hold buffers on those hops.
+
+Each domain's chains are built in three steps:
+
+1. The domain's clusters are ordered along a Hilbert curve through their centroids. The curve
+   starts at the southwest corner, beside the scan ports.
+2. The flops of each cluster follow the same curve, so the chain runs through a cluster as one
+   compact patch and then moves to the next cluster.
+3. The list is cut into the domain's chains, whose lengths differ by one flop at most: 16
+   chains of 1,926 or 1,927 flops on ``core_clk``, 1,170 flops on each lane clock and 69 on
+   ``reg_clk``. A cut may fall inside a cluster.
+
+Only the hops from one cluster to the next cross leaf nets, which is about one hop in twenty
+(1,870 of 35,551 in the trials of run r17). A chain crosses from one bank or port to the next
+only at such a hop, and hold repair pads that hop like any other path. A chain never ends on a
+synchronizer's first stage, since ``scan_out`` would then carry a stage that can go
+metastable. The last flop that is no first stage moves to the end instead. The ``scan_in``
+ports have no loads when the other ports are buffered at placement, so each gets a buffer
+beside its pin at the stitch, and ``scan_out`` keeps the buffer that synthesis put in front
+of its tie. The clock gates' test enable is ``scan_en``, so in shift every gated flop is
+clocked, whatever its functional enable.
+
+A chain's first and last flops are whatever flops the cut gives, anywhere in the tree's window.
+The rule that every register on a port path lies within 30 ps of the mean clock arrival covers
+the functional ports, whose budgets are a few hundred picoseconds. The scan ports have a quarter
+of the 10 ns shift period, so the rule does not apply to them.
+
+The stitch writes the chain list, one line for each flop with its chain and position, and the
+ECO stage renames it with the final register names. The scan shift check shifts a pattern
+through all 21 chains of the finished netlist and compares each chain with that list. The
+order is no longer a Hilbert order over the whole domain, and it changes with every layout,
+so the chip's test program takes the chain list of the release it tests (integration notes).
+Spare flops are on no chain.
+
+
+Hold repair
+-----------
+
+Hold repair runs at three stages: after the tree, on global routes and on extracted wires in
+the ECO stage. Each aims past the 8 ps hold uncertainty by its own margin: 10 ps after the
+tree, 5 ps on global routes and 5 ps in the ECO stage. Sign-off read the fast-corner hold of
+the finished layout 0.6 ps below the ECO stage's own figure in run r12 (8.6 against 9.15 ps)
+and 2.4 ps below it in run r15 (2.9 against 5.3 ps). Run r09 recorded sign-off's 8.6 ps
+alone. The last margin therefore stays at 5 ps, and no stage gives any margin back in release
+1.2.
+
+Release 1.1 ended with 22,926 hold buffers, 8.5% of its cell area. The table gives the pins
+that their chains end at (run r15, counted with ``scripts/hold_buffers.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers ending at
+     - Release 1.1
+     - Cause
+     - Change in release 1.2
+   * - A scan flop's ``SI``
+     - 14,995
+     - Chains stitched before the tree
+     - Chains stitched from the leaf nets
+   * - Macro inputs, most at the bank macros' ``wd_in``
+     - 6,222
+     - The macros are the latest sinks of the tree, and ask 50 ps of hold
+     - Macros clocked one tree stage earlier
+   * - A flop's ``D``
+     - 1,597
+     - Gated groups whose copies are clocked later than their launching group's
+     - Recorded only, see below
+   * - Other pins
+     - 112
+     - Short paths into logic
+     - None
+
+Macro clocking: each macro's clock pin has a ``BUFx12f`` of its own beside it. In release 1.1
+that buffer was fed from the input net of the nearest leaf buffer. The pin's load takes the
+buffer about 33 ps at the slow corner and 20 ps at the fast corner, against about 12 ps for a
+leaf buffer and its flops, so the macros were the latest sinks of the tree: 338 to 353 ps at
+the slow corner and 231 to 246 ps at the fast corner, against 296 to 353 ps over all sinks
+(run r15). Their inputs, which ask 50 ps of hold, were launched by registers clocked earlier.
+
+In release 1.2 the flow first hangs each macro's buffer as before, then moves its input up
+the tree, one tree buffer at a time, as long as the macro's arrival stays no more than 10 ps
+ahead of the earliest register's. Both arrivals are read at the slow corner without derates,
+on the placed tree, and the arrival one level up is the macro's arrival less the delay of the
+tree buffer that is passed. The 10 ps lead keeps the macros inside the 60 ps window over all
+sinks, whose early end the registers set, and the routed trim of the ECO stage sizes the
+macros' buffers with the leaf buffers. Setup into a macro gives up the time that the macro
+gains, and its read path gains it. In the layout of run r17 the worst setup slack at SS into
+a bank macro is 162.9 ps (192.0 ps in release 1.1) and into a register file 107.3 ps (87.7 ps),
+and run r17 gives it for every macro.
+
+Delay cells: the HB cells are barred in synthesis and layout with the other weak cells, and
+hold repair alone may use them, at all three stages. At the fast corner ``HB4xp67`` gives 34 to
+48 ps for the area of a ``BUFx4``, which gives 18 to 25 ps, so the pads that remain take fewer
+cells. They are counted as hold buffers. A delay cell's delay grows with its load several
+times faster than a buffer's, so the correlation of the ECO stage's hold with sign-off's is
+measured again on the first whole run of release 1.2, and the 5 ps margin is raised if the gap
+exceeds 3 ps.
+
+Flop inputs: the ``D`` pins that keep hold buffers are those of gated groups fed by other gated
+groups: the east bus registers ``g_east`` from the western banks' ``out_data``, and the banks'
+``channel_data`` and ``out_data``. Each gate stands at its own depth in the tree, and the
+tree below it has its own depth, so a capturing group can be clocked 30 to 40 ps after the
+group that launches into it, within the 60 ps window. A tighter skew bound for the tree
+builder was tried and gave more hold buffers, not fewer (run r17). The tree is left as it is
+for these paths.
+
+Margins: hold buffers are at most 8,000 in release 1.2, a third of release 1.1's, and the
+spare cells come out of the cell area goal of 20,500 um2.
+
+
+Spare cells
+-----------
+
+The layout holds spare cells for a metal-only change, so that a fix found after the base
+layers are made needs new masks for the metal and via layers only. A group of 17 spare cells
+stands beside each unit. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``
+     - 2
+     - Two-input NAND, or AND with an inverter
+   * - ``NOR2x1``
+     - 2
+     - Two-input NOR, or OR with an inverter
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - And-or and or-and inverted gates
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Wider and-or and or-and inverted gates
+   * - ``INVx2``
+     - 2
+     - Inverters, and a constant 1 from the tie
+   * - ``BUFx4``
+     - 1
+     - Buffer
+   * - ``AO22x1``
+     - 1
+     - Two-input multiplexer, with one of the inverters on its select. ASAP7 has no
+       multiplexer cell.
+   * - ``SDFHx1``
+     - 2
+     - Scan flops, whose scan multiplexer can also serve as a multiplexer
+   * - ``HB4xp67``
+     - 2
+     - Delay cells, to pad the hold of a changed path, since the change can add no cell
+   * - ``TIELOx1``
+     - 1
+     - The group's tie
+
+There are 25 groups: one for each of the eight ports along the east edge, the four banks,
+admission, the packer, the link engine, the two descriptor queues, the free list, the
+classifier, the aligner, the four lanes and the register port. That is 425 cells, about
+55 um2 of cell area, and their leakage is counted in the power figure. They are added in the
+layout after global placement, and nothing is added to the RTL. A group is placed at the cell
+of its unit nearest to the centroid of the unit's cells, and a tool port's group at the cell
+nearest to the centroid of the port's pins, from which detailed placement legalizes it. Each
+cell is named ``spare_<unit>_<kind><n>`` and kept from repair.
+
+Every spare input is tied to the group's ``TIELO``, and every output is left open. The
+flops' clock pins are on their unit's clock, ``rx_clk0`` to ``rx_clk3`` for the lanes,
+``reg_clk`` for the register port and ``core_clk`` for the rest, before the tree is built, so
+the tree builder takes them as sinks, and a changed flop needs no new clock wiring. Their
+``D``, ``SI`` and ``SE`` pins are tied low, so they hold 0 in every mode. The chain stitch
+leaves them out, so no chain and no scan pattern depends on them.
+
+Equivalence: the spare flops are registers that the RTL lacks. Their outputs are open, so no
+compared output or register depends on them, and both the sign-off checks and ``make equiv``
+pass with them in the netlist. The equivalence of the finished netlist to the placed one pairs
+them by name, since the placed netlist holds them too.
+
+A metal-only change disconnects the spare's inputs from the tie net and connects them to the
+nets of the fix, connects its output, and routes the touched nets again: incremental global
+routing, each touched net's wires removed, then detailed routing. Cells and places do not
+change. The integration notes give the steps.
 
 
 Power grid

@@ -166,6 +166,15 @@ judged there.
      - 0
      - 0 on 143 windows
      - as r15; release 1.1
+   * - :doc:`r17_scan_order_and_spares`
+     - 9fb5f24
+     - layout trials of release 1.2 through the routed ECO
+     - +15.5 (flow, T9)
+     - 0
+     - +9.9 (flow, T9)
+     - 0
+     - 0 (router)
+     - 20,023 um2 of cells, 6,864 hold buffers
 
 The units of the finished layout of release 1.1 (``units.png``, made with ``make picture-units``
 on the layout of run r15):
