@@ -194,14 +194,16 @@ proc port_net {block name} {
 
 # Buffer a scan input port
 # The ports had no loads when the other ports were buffered, so each gets its buffer here, beside its pin.
-proc port_load_net {block name} {
+# The names carry the chain's number at the end, since a bracket inside a name reads differently in
+# DEF and Verilog.
+proc port_load_net {block name chain} {
   set net [port_net $block $name]
   if {[llength [$net getITerms]] > 0} {
     error "scan: $name already has loads"
   }
   set master [[ord::get_db] findMaster $::scan_port_buffer]
-  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-  set output_net [odb::dbNet_create $block "${name}_buffered"]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  set output_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output_net
   foreach supply {VDD VSS} {
@@ -241,7 +243,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set part [expr {[dict get $used $clock] - 1}]
   set members [end_on_plain_stage [lindex [dict get $chains $clock] $part]]
 
-  set previous [port_load_net $block "scan_in\[$chain\]"]
+  set previous [port_load_net $block "scan_in\[$chain\]" $chain]
   set position 0
   set previous_leaf ""
   foreach inst $members {
