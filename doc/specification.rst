@@ -1106,4 +1106,5 @@ again at commit ded4374, the last commit that changed ``rtl/`` for release 1.1: 
 sign-off run r15 of commit d6013a3, which holds that RTL, passed.
 
 A later change to ``rtl/`` needs a reason from a report, a review row or a failing test,
-named in its commit message and in the run record that follows it.
+named in its commit message and in the run record that follows it. Release 1.2 changes the
+layout flow alone, and keeps the RTL of commit ded4374.

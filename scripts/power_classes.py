@@ -7,6 +7,7 @@ import sys
 
 # Class of an instance, by its cell and by the name that the flow gave it
 CLASSES = [
+    ("Spare cells", lambda inst, cell: inst.startswith("spare_")),
     ("Flops", lambda inst, cell: re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", cell)),
     ("Clock gates", lambda inst, cell: cell.startswith("ICG")),
     ("Clock tree buffers", lambda inst, cell: re.match(r"(clkbuf|clkgate|macro_clock_buffer)", inst)
