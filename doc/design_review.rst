@@ -276,8 +276,10 @@ which checks the rule but not the RTL.
        flops and the unscanned reset stage, with a late end equal to the macros'. It counted the
        macros' clock pins, so the register window could not be read from it.
      - Low
-     - The integration notes give registers and macro clock pins in separate rows.
-     - The own clock report of run r18.
+     - The integration notes' clock table names its sinks, 30,864 registers (40 spare flops
+       and one unscanned reset stage among them) and 18 macro clock pins, and the own clock
+       report counts them apart. No window over the registers alone is reported.
+     - The own clock report and the hand-off figures of run r18.
    * - 27
      - A chain cut that makes a flop at the late end of the tree the first or last register of a
        scan port path, outside the 30 ps rule for port registers.
@@ -299,7 +301,8 @@ which checks the rule but not the RTL.
      - The delay cells are freed for the ECO stage's hold repair too. The gap between the ECO
        stage's hold and sign-off's is measured on the first whole run, and the margin is raised
        if it exceeds 3 ps.
-     - Run r18.
+     - Run r18: +9.9 ps at FF in the ECO stage against +9.4 ps in sign-off, a gap of 0.5 ps, so
+       the margin stays.
    * - 30
      - The 50 spare flops are registers that the RTL lacks. The plan did not say how the
        equivalence checks treat them.

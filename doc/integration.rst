@@ -34,8 +34,8 @@ control pins, then its lower half. The north edge has no pins.
 Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 5 fF. Keep
 the top's drivers and loads at or inside these.
 
-The clocks enter at these points of the finished layout (run r15; the same in releases 1.0 and
-1.1), in um from the die's southwest corner:
+The clocks enter at these points of the finished layout (run r18; the same in releases 1.0 to
+1.2), in um from the die's southwest corner:
 
 .. list-table::
    :header-rows: 1
@@ -78,42 +78,46 @@ Clocks
      - Configuration clock
 
 The clocks are asynchronous to each other. Inside the block each clock has at most 380 ps
-of insertion delay and 60 ps of skew. The finished layout of release 1.1 (run r15) gives these
-insertion delays from the clock pin to the register clock pins, without derates. The macros'
-clock pins and the clock gates are left out of the counts; the registers behind the gates are
-in them.
+of insertion delay and 60 ps of skew. The finished layout of release 1.2 (run r18) gives these
+insertion delays from the clock pin to the clock pins of its sinks, without derates. The clock
+gates are left out. The sinks of ``core_clk`` are its 30,864 registers, of which 40 are spare
+flops and one is a reset synchronizer's first stage, and the 18 clock pins of the 13 macros,
+which release 1.2 clocks up to 10 ps ahead of the earliest register (the specification's Hold
+repair section). Release 1.1's table counted the macros among the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Registers
+     - Sinks
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``core_clk``
-     - 30,837
-     - 296.3 / 320.4 / 353.2
-     - 199.9 / 216.4 / 245.9
+     - 30,864 registers, 18 macro pins
+     - 295.4 / 321.1 / 348.1
+     - 198.0 / 214.3 / 235.8
    * - ``rx_clk0``
-     - 1,171
-     - 91.0 / 98.4 / 105.5
-     - 54.5 / 60.7 / 64.9
+     - 1,173
+     - 87.6 / 94.6 / 101.5
+     - 55.0 / 59.3 / 63.7
    * - ``rx_clk1``
-     - 1,171
-     - 89.1 / 95.3 / 103.0
-     - 55.9 / 60.5 / 65.2
+     - 1,173
+     - 87.7 / 95.1 / 102.3
+     - 54.3 / 60.1 / 64.6
    * - ``rx_clk2``
-     - 1,171
-     - 88.1 / 94.4 / 101.9
-     - 53.1 / 58.9 / 63.6
+     - 1,173
+     - 87.9 / 94.2 / 101.2
+     - 54.0 / 59.5 / 63.7
    * - ``rx_clk3``
-     - 1,171
-     - 105.5 / 114.0 / 121.4
-     - 63.0 / 69.7 / 75.8
+     - 1,173
+     - 99.2 / 105.4 / 112.4
+     - 58.5 / 64.5 / 69.7
    * - ``reg_clk``
-     - 70
-     - 138.0 / 141.3 / 144.7
-     - 92.0 / 94.3 / 96.7
+     - 72
+     - 137.7 / 141.4 / 145.0
+     - 91.9 / 94.3 / 97.0
+
+The lane and register clocks count their two spare flops each.
 
 Port budgets count from the mean clock arrival at the block's registers. Balance the top's
 clock to each block pin against the mean insertion delay, so that the block's port registers
@@ -155,28 +159,28 @@ against this latency at the block's clock pin:
      - FF early / late (ps)
    * - Lane 0 inputs
      - ``rx_clk0``
-     - 88.7 / 106.6
-     - 55.8 / 65.9
+     - 85.2 / 103.2
+     - 53.0 / 63.5
    * - Lane 1 inputs
      - ``rx_clk1``
-     - 87.1 / 107.0
-     - 55.6 / 67.0
+     - 85.0 / 104.5
+     - 54.3 / 65.3
    * - Lane 2 inputs
      - ``rx_clk2``
-     - 85.0 / 103.3
-     - 53.5 / 63.9
+     - 85.1 / 103.5
+     - 54.3 / 64.8
    * - Lane 3 inputs
      - ``rx_clk3``
-     - 102.4 / 125.8
-     - 61.6 / 74.8
+     - 96.3 / 115.4
+     - 59.2 / 69.8
    * - Tool-port outputs, ``tp_ready``, scan ports of chains 0 to 15
      - ``core_clk``
-     - 312.5 / 358.8
-     - 202.3 / 230.9
+     - 302.1 / 348.9
+     - 198.7 / 228.4
    * - Register port inputs and outputs, scan port of chain 20
      - ``reg_clk``
-     - 131.3 / 151.1
-     - 87.6 / 100.1
+     - 131.6 / 151.3
+     - 87.7 / 100.3
 
 An input budget adds the late arrival to its ``-max`` delay and the early arrival to its
 ``-min`` delay. An output budget subtracts the early arrival from ``-max`` and the late one
@@ -280,7 +284,7 @@ What the top provides
   block's static drop was measured with each strap fed.
 - The drop budget. The specification allows 2.5% of the supply on each rail. The block's own
   drop from its M9 pins to its cells is 1.93% on VDD and 1.35% on VSS in the sign-off ir check
-  of run r15, so the top's grid and bumps may add at most 0.57% on VDD and 1.15% on VSS at
+  of run r18, so the top's grid and bumps may add at most 0.57% on VDD and 1.15% on VSS at
   the block's straps. The macros' power is an estimate from the specification (6 mW per
   256x256 macro and 2 mW per smaller macro), since they have no power view.
 - No top-level signal routing over the block on M1 to M7, and no top power straps on M8 and
@@ -291,6 +295,29 @@ What the top provides
   leave the top's routing room to reach them on M4 (west and east) and M5 (south).
 - Each lane's PHY marks the lane every 4,096 words, on all four lanes of a slice at the same
   word.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 keeps the RTL, the function, the pins and their places, the LEF's outline and
+blockages, the supply straps, the budgets and the register map of release 1.1, and changes the
+layout. For the chip top:
+
+- Scan: the same 21 chains on the same pins with the same lengths, in a new order, since the
+  chains are stitched after the clock tree, leaf by leaf. Take the patterns' chain order from
+  this release's ``rb_slice_scan_chains.txt``. Each ``scan_in`` pin now drives a buffer beside
+  it, as every other input does.
+- Clocks: ``core_clk`` reaches its sinks at 321.1 ps on average at SS (320.4 ps in release 1.1)
+  and 214.3 ps at FF (216.4 ps), within 52.7 ps at SS. The macros are clocked earlier within
+  that window. The lane and register clocks moved by up to 9 ps. Take the stand-alone
+  constraints and timing models of release 1.2, whose reference latencies changed by up to
+  11 ps.
+- Spare cells: 425 spare cells in 25 groups, listed in ``rb_slice_spare_cells.txt``, for a
+  metal-only change (Spare cells above).
+- Power: 184.4 mW on the sustained workload against 185.4 mW (sign-off power check, run r18).
+  The block's own drop is 1.93% on VDD and 1.35% on VSS, as in release 1.1.
+- Unchanged: pins and their places, the LEF outline, the M9 straps, the resets and their
+  lengths, and the register map.
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -341,7 +368,7 @@ one set of extraction rules.
 
 The core clock's latency does not enter the spread, since the two clocks are asynchronous.
 The target fails on a miss, and when a bit or a corner cannot be timed. The finished layout
-(run r15) gives, as delivered in ``rb_slice_gray_report.txt``:
+(run r18) gives, as delivered in ``rb_slice_gray_report.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +377,17 @@ The target fails on a miss, and when a bit or a corner cannot be timed. The fini
      - Worst delay, SS / FF (ps)
      - Spread, SS / FF (ps)
    * - 0
-     - 196.0 / 92.6
-     - 25.0 / 12.0
+     - 196.1 / 92.9
+     - 18.0 / 8.8
    * - 1
-     - 205.6 / 95.7
-     - 34.6 / 15.0
+     - 190.2 / 89.6
+     - 8.2 / 4.3
    * - 2
-     - 191.4 / 90.4
-     - 20.8 / 10.0
+     - 192.1 / 90.8
+     - 23.0 / 11.0
    * - 3
-     - 219.4 / 101.0
-     - 72.8 / 31.4
+     - 226.0 / 103.8
+     - 77.9 / 33.6
 
 Hand-off views
 --------------
@@ -370,7 +397,7 @@ flow, merges the GDS, writes the LEF, both timing models and both modes' constra
 Gray bus report afresh, copies the netlist and parasitics, and runs three checks that compare
 the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
 check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
-files and their sizes. The figures in these notes come from the views of run r15, release 1.1.
+files and their sizes. The figures in these notes come from the views of run r18, release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +444,14 @@ files and their sizes. The figures in these notes come from the views of run r15
      - Insertion delays, budget latencies and pin order
      - The abstract check
      - Both
+   * - ``rb_slice_scan_chains.txt``
+     - Chain, position and register name of every scan flop
+     - The chain list of the finished netlist, which ``make scan-sim`` compares with it
+     -
+   * - ``rb_slice_spare_cells.txt``
+     - Name, cell and place in um of every spare cell
+     - Read from the finished DEF
+     -
 
 Constraints
 ~~~~~~~~~~~
@@ -470,8 +505,8 @@ may read up to 10 ps worse or 2 ps better than the block:
 - Better only by the error of interpolating the tables and the drive of the clock pins, each
   under 1 ps.
 
-Run r15's models gave, as model minus block (ps). Run r12 (release 1.0) read lane 3's inputs
-8.2 ps worse at SS, for the cause above; in run r15 every group agrees within 0.7 ps.
+Run r18's models gave, as model minus block (ps). Run r12 (release 1.0) read lane 3's inputs
+8.2 ps worse at SS, for the cause above; in runs r15 and r18 every group agrees within 0.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -482,50 +517,49 @@ Run r15's models gave, as model minus block (ps). Run r12 (release 1.0) read lan
      - Setup FF
      - Hold FF
    * - Lane 0 to 2 inputs, largest
-     - +0.30
-     - -0.43
-     - +0.32
-     - -0.47
+     - +0.33
+     - -0.46
+     - +0.36
+     - -0.52
    * - Lane 3 inputs
-     - +0.52
-     - -0.54
      - +0.51
-     - -0.61
+     - -0.57
+     - +0.52
+     - -0.63
    * - Tool-port outputs
-     - -0.20
-     - +0.10
-     - -0.16
-     - -0.07
-   * - ``tp_ready``
-     - -0.10
-     - +0.06
-     - -0.10
-     - +0.04
-   * - Register inputs
+     - -0.21
      - +0.08
+     - -0.18
      - -0.09
-     - +0.12
-     - -0.15
-   * - Register outputs
-     - -0.49
+   * - ``tp_ready``
+     - -0.18
+     - +0.06
+     - +0.02
+     - +0.06
+   * - Register inputs
      - +0.01
-     - -0.38
-     - -0.13
-   * - Scan inputs
-     - -0.10
-     - -0.43
-     - -0.33
-     - -0.61
-   * - Scan outputs
-     - -0.64
+     - -0.18
+     - +0.06
+     - -0.16
+   * - Register outputs
+     - -0.40
+     - +0.16
      - -0.29
-     - -0.35
-     - -0.35
+     - -0.03
+   * - Scan inputs
+     - -0.43
+     - -0.40
+     - -0.34
+     - -0.44
+   * - Scan outputs
+     - -0.65
+     - -0.12
+     - -0.49
+     - -0.12
 
 Without the clock reconvergence credit, the block's worst ``tp_ready`` setup slack at SS is
-0.3 ps (0.2 ps in the model), against +13.8 ps in sign-off with the credit: a top that times the
-model meets the ``tp_ready`` budget with almost nothing to spare, and should hold the budget as
-written.
+13.1 ps (12.9 ps in the model), against +17.5 ps in sign-off with the credit (run r18). In
+release 1.1 it was 0.3 ps, so a top that times the model now has about 13 ps on that budget.
 
 A slow model written from the placed database, which has no clock tree and no parasitics,
 failed the comparison on 17 of the 20 port groups at SS (run r13 lists the excerpt).

@@ -926,7 +926,8 @@ hold repair alone may use them, at all three stages. At the fast corner ``HB4xp6
 cells. They are counted as hold buffers. A delay cell's delay grows with its load several
 times faster than a buffer's, so the correlation of the ECO stage's hold with sign-off's is
 measured again on the first whole run of release 1.2, and the 5 ps margin is raised if the gap
-exceeds 3 ps.
+exceeds 3 ps. Run r18 read +9.9 ps at FF in the ECO stage and +9.4 ps in sign-off, so the
+margin stays.
 
 Flop inputs: the ``D`` pins that keep hold buffers are those of gated groups fed by other gated
 groups: the east bus registers ``g_east`` from the western banks' ``out_data``, and the banks'
