@@ -175,20 +175,38 @@ judged there.
      - 0
      - 0 (router)
      - 20,023 um2 of cells, 6,864 hold buffers
+   * - :doc:`r18_whole_signoff`
+     - 0adba38
+     - whole sign-off run of release 1.2, SIGNOFF PASS
+     - +17.5 (sign-off)
+     - 0
+     - +9.4 FF (sign-off)
+     - 0
+     - 0 on 501 windows
+     - 20,023 um2 of cells, 184.4 mW
+   * - :doc:`r19_release_1_2`
+     - ae1d2e4
+     - release run of release 1.2, SIGNOFF PASS
+     - +17.5 (sign-off)
+     - 0
+     - +9.4 FF (sign-off)
+     - 0
+     - 0 on the default draw
+     - as r18; release 1.2
 
-The units of the finished layout of release 1.1 (``units.png``, made with ``make picture-units``
-on the layout of run r15):
+The units of the finished layout of release 1.2 (``units.png``, made with ``make picture-units``
+on the layout of run r18):
 
 .. image:: units.png
-   :alt: Units, macros and clock pins of the finished layout of release 1.1, run r15
+   :alt: Units, macros and clock pins of the finished layout of release 1.2, run r18
 
-The finished layout of release 1.1 (``final.png``, made with ``make picture PICTURE_STAGE=final``
-on the layout of run r15 and scaled to 600 pixels with ImageMagick):
+The finished layout of release 1.2 (``final.png``, made with ``make picture PICTURE_STAGE=final``
+on the layout of run r18 and scaled to 600 pixels with ImageMagick):
 
 .. image:: final.png
-   :alt: Finished layout of release 1.1, run r15
+   :alt: Finished layout of release 1.2, run r18
 
-The placed layout of release 1.1 (``placed.png``, the same layout before the clock trees):
+The placed layout of release 1.2 (``placed.png``, the same layout before the clock trees):
 
 .. image:: placed.png
-   :alt: Placed layout of release 1.1, banks in two rows of four on the east side
+   :alt: Placed layout of release 1.2, banks in two rows of four on the east side
