@@ -393,9 +393,9 @@ Hand-off views
 --------------
 
 You build every view of the block with ``make handoff``. It takes the finished database of the
-flow, merges the GDS, writes the LEF, both timing models and both modes' constraints, makes the
-Gray bus report afresh, copies the netlist and parasitics, and runs three checks that compare
-the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
+flow, merges the GDS, writes the LEF, both timing models and both modes' constraints for each
+corner, makes the Gray bus report afresh, copies the netlist and parasitics, and runs three
+checks that compare the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
 check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
 files and their sizes. The figures in these notes come from the views of run r18, release 1.2.
 
@@ -432,10 +432,15 @@ files and their sizes. The figures in these notes come from the views of run r18
      - Parasitics of the whole block
      - One extraction with the platform's rules
      - Both, since the platform has one set of rules
-   * - ``rb_slice_func.sdc``, ``rb_slice_shift.sdc``
-     - Stand-alone constraints of the functional and the scan shift mode
+   * - ``rb_slice_func_slow.sdc``, ``rb_slice_shift_slow.sdc``
+     - Stand-alone constraints of the functional and the scan shift mode for timing at SS,
+       setup and hold
      - Written by the timer from the finished database (see below)
-     - Both
+     - SS
+   * - ``rb_slice_func_fast.sdc``, ``rb_slice_shift_fast.sdc``
+     - The same for timing at FF, setup and hold
+     - As for the SS files, with the FF arrivals
+     - FF
    * - ``rb_slice_gray_report.txt``
      - Gray bus report
      - ``make gray-report``
@@ -456,17 +461,20 @@ files and their sizes. The figures in these notes come from the views of run r18
 Constraints
 ~~~~~~~~~~~
 
-Each mode's file stands alone. It sources nothing, and every clock, uncertainty, derate, case
-analysis, exception and port budget is written out with its value. The project's constraints
-count each budget from the clock's arrival at the block's registers. The hand-off files give
-that arrival as a number instead, read from the finished, extracted design at one register
-near the clock's mean arrival: the slow corner's late or early arrival for each ``-max`` delay
-and the fast corner's for each ``-min`` delay, each corner in a session of its own. The file's
-header names the database, the SPEF and each reference register with its arrivals.
+Each mode has one file per corner, and each file stands alone. It sources nothing, and every
+clock, uncertainty, derate, case analysis, exception and port budget is written out with its
+value. Use the ``_slow`` file when you time the top at SS and the ``_fast`` file at FF, for
+setup and hold alike. The project's constraints count each budget from the clock's arrival at
+the block's registers. The hand-off files give that arrival as a number instead, read from the
+finished, extracted design at one register near the clock's mean arrival, at the file's own
+corner in a session with only that corner loaded: the late arrival for an input's ``-max`` and
+an output's ``-min`` delay, the early arrival for an input's ``-min`` and an output's ``-max``
+delay. The file's header names the database, the SPEF and each reference register with its
+arrivals.
 
-After writing, ``make handoff`` reads each file back into a fresh session at each corner and
+After writing, ``make handoff`` reads each file back into a fresh session at its corner and
 compares the worst setup and hold slack of every port group and clock with the project's own
-constraints. It fails past 1 ps. A number cannot carry the clock reconvergence credit that
+constraints at that corner. It fails past 1 ps. A number cannot carry the clock reconvergence credit that
 the timer gives between a reference register and a launching register, so the outputs read 8
 to 18 ps more pessimistic with the hand-off file when that credit is on. The check compares
 with the credit off, where the two agree to 0.01 ps.
@@ -487,7 +495,8 @@ does not apply to a timing check. Clock-to-output arcs and the input checks coun
 clock pin, so they include the block's insertion delay.
 
 The models hold ``scan_en`` at 0 and describe the functional mode only. For the shift mode, time
-the block flat from ``rb_slice.v``, ``rb_slice.spef`` and ``rb_slice_shift.sdc``. The reset pins
+the block flat from ``rb_slice.v``, ``rb_slice.spef`` and ``rb_slice_shift_slow.sdc`` or
+``rb_slice_shift_fast.sdc``. The reset pins
 (``core_rst_n``, ``rx_rst_n<i>`` and ``reg_rst_n``) carry a setup arc to their own clock in the
 models. Inside the block they are bounded by a maximum delay that ignores clock latency, which a
 model cannot hold. Time them at the top as asynchronous inputs, as the Resets section requires.

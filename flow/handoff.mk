@@ -14,9 +14,10 @@ HANDOFF_FAST_LIB := $(HANDOFF_DIR)/$(DESIGN)_fast.lib
 HANDOFF_FIGURES := $(HANDOFF_DIR)/$(DESIGN)_figures.txt
 ABSTRACT_INPUTS := $(HANDOFF_DB) flow/abstract.tcl flow/settings.tcl $(SDC_FILES)
 
-# Stand-alone constraints of both modes
+# Stand-alone constraints of both modes, one file per corner
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_CORNERS := slow fast
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_SDC_WORK := $(BUILD_DIR)/handoff_sdc
 HANDOFF_SDC_INPUTS := $(HANDOFF_DB) flow/handoff_sdc.tcl flow/settings.tcl $(SDC_FILES)
 HANDOFF_SDC_MEASURED := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_WORK)/$(mode)_slow.slack $(HANDOFF_SDC_WORK)/$(mode)_fast.slack)
@@ -53,27 +54,34 @@ $(HANDOFF_SDC_WORK)/%_fast.slack: $(HANDOFF_SDC_INPUTS)
 	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/measure_$*_fast.log flow/handoff_sdc.tcl
 	@test -s $@
 
-# Write each mode's constraints with the reference arrivals as numbers
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SDC_WORK)/%_slow.slack $(HANDOFF_SDC_WORK)/%_fast.slack
+# Write each mode's constraints for each corner with that corner's reference arrivals as numbers
+$(HANDOFF_DIR)/$(DESIGN)_%_slow.sdc: $(HANDOFF_SDC_WORK)/%_slow.slack $(HANDOFF_SDC_WORK)/%_fast.slack
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_SDC_STEP=write HANDOFF_SDC_MODE=$* $(PNR_RUN) $(HANDOFF_SDC_WORK)/write_$*.log flow/handoff_sdc.tcl
+	HANDOFF_SDC_STEP=write HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=slow \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/write_$*_slow.log flow/handoff_sdc.tcl
 	@test -s $@
 
-# Read each written file back and compare the slack
-$(HANDOFF_SDC_WORK)/%_slow.checked: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+$(HANDOFF_DIR)/$(DESIGN)_%_fast.sdc: $(HANDOFF_SDC_WORK)/%_slow.slack $(HANDOFF_SDC_WORK)/%_fast.slack
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_SDC_STEP=write HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=fast \
+	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/write_$*_fast.log flow/handoff_sdc.tcl
+	@test -s $@
+
+# Read each written file back at its corner and compare setup and hold slack
+$(HANDOFF_SDC_WORK)/%_slow.checked: $(HANDOFF_DIR)/$(DESIGN)_%_slow.sdc
 	HANDOFF_SDC_STEP=check HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=slow \
 	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/check_$*_slow.log flow/handoff_sdc.tcl
 	@grep -q '^handoff_sdc: PASS' $(HANDOFF_SDC_WORK)/check_$*_slow.log
 	@touch $@
 
-$(HANDOFF_SDC_WORK)/%_fast.checked: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+$(HANDOFF_SDC_WORK)/%_fast.checked: $(HANDOFF_DIR)/$(DESIGN)_%_fast.sdc
 	HANDOFF_SDC_STEP=check HANDOFF_SDC_MODE=$* HANDOFF_SDC_CORNER=fast \
 	  $(PNR_RUN) $(HANDOFF_SDC_WORK)/check_$*_fast.log flow/handoff_sdc.tcl
 	@grep -q '^handoff_sdc: PASS' $(HANDOFF_SDC_WORK)/check_$*_fast.log
 	@touch $@
 
 check-handoff-sdc: $(HANDOFF_SDC_CHECKED)
-	@echo "check-handoff-sdc: both modes read back within 1 ps at both corners"
+	@echo "check-handoff-sdc: both modes' files read back within 1 ps, setup and hold, at their corners"
 
 # Compare the timing models with the block, and write the figures
 check-abstract: $(HANDOFF_SLOW_LIB) $(HANDOFF_FAST_LIB) $(HANDOFF_DB)

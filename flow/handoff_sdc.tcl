@@ -5,8 +5,9 @@ set_thread_count $::env(THREADS)
 
 set step $::env(HANDOFF_SDC_STEP)
 set mode $::env(HANDOFF_SDC_MODE)
-if {$step ni {measure write check} || $mode ni {func shift}} {
-  error "handoff_sdc: HANDOFF_SDC_STEP must be measure, write or check and HANDOFF_SDC_MODE func or shift"
+set corner $::env(HANDOFF_SDC_CORNER)
+if {$step ni {measure write check} || $mode ni {func shift} || $corner ni {slow fast}} {
+  error "handoff_sdc: HANDOFF_SDC_STEP must be measure, write or check, HANDOFF_SDC_MODE func or shift and HANDOFF_SDC_CORNER slow or fast"
 }
 set handoff_dir [file join $build_dir handoff]
 if {[info exists ::env(HANDOFF_DIR)]} {
@@ -14,7 +15,7 @@ if {[info exists ::env(HANDOFF_DIR)]} {
 }
 set work_dir [file join $build_dir handoff_sdc]
 file mkdir $work_dir $handoff_dir
-set sdc_file [file join $handoff_dir ${design}_$mode.sdc]
+set sdc_file [file join $handoff_dir ${design}_${mode}_$corner.sdc]
 if {[info exists ::env(HANDOFF_SDC_FILE)]} {
   set sdc_file $::env(HANDOFF_SDC_FILE)
 }
@@ -138,7 +139,6 @@ proc sdc_body {text} {
 set reference_pattern {-clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] }
 
 if {$step eq "measure"} {
-  set corner $::env(HANDOFF_SDC_CORNER)
   load_design $corner
 
   # Read the constraints of the mode as sign-off does
@@ -184,28 +184,26 @@ if {$step eq "measure"} {
 
 if {$step eq "write"} {
   set bodies {}
-  set references {}
-  foreach corner {slow fast} {
-    dict set bodies $corner [sdc_body [read_file [file join $work_dir ${mode}_$corner.sdc]]]
-    dict set references $corner [read_file [file join $work_dir ${mode}_$corner.references]]
+  foreach side_corner {slow fast} {
+    dict set bodies $side_corner [sdc_body [read_file [file join $work_dir ${mode}_$side_corner.sdc]]]
   }
+  set references [read_file [file join $work_dir ${mode}_$corner.references]]
 
   # Compare the two corners' constraints apart from the reference pins
   set plain {}
-  foreach corner {slow fast} {
-    dict set plain $corner [regsub -all {\-reference_pin \[get_pins \{[^\}]+\}\] } [dict get $bodies $corner] {}]
+  foreach side_corner {slow fast} {
+    dict set plain $side_corner [regsub -all {\-reference_pin \[get_pins \{[^\}]+\}\] } [dict get $bodies $side_corner] {}]
   }
   if {[dict get $plain slow] ne [dict get $plain fast]} {
     error "handoff_sdc: the $mode constraints differ between the corners in more than their reference pins"
   }
 
-  # Resolve each reference pin to its arrival
+  # Resolve each reference pin to its arrival at this corner
   # As the timer does with a reference pin, an input takes the late arrival for -max and the early one for -min,
-  # and an output's required time takes the early arrival for -max and the late one for -min. The -max delays
-  # take the slow corner and the -min delays the fast corner.
+  # and an output's required time takes the early arrival for -max and the late one for -min.
   set lines {}
   set resolved 0
-  foreach line [split [dict get $bodies slow] \n] {
+  foreach line [split [dict get $bodies $corner] \n] {
     if {![regexp -- $reference_pattern $line -> clock options pin]} {
       lappend lines $line
       continue
@@ -225,9 +223,8 @@ if {$step eq "write"} {
     regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $rest {} rest
     regsub -all { -(min|max)\M} $rest {} rest
     foreach side $sides {
-      set corner [expr {$side eq "max" ? "slow" : "fast"}]
       set edge [expr {($direction eq "input") == ($side eq "max") ? "late" : "early"}]
-      set arrival [dict get $references $corner $clock $edge]
+      set arrival [dict get $references $clock $edge]
       if {$direction eq "input"} {
         set value [expr {$delay + $arrival}]
       } else {
@@ -243,21 +240,19 @@ if {$step eq "write"} {
   }
 
   # Write the header and the constraints
-  set header [list "# $design [expr {$mode eq "func" ? "functional" : "scan shift"}] mode, stand-alone constraints" \
+  set corner_name [expr {$corner eq "slow" ? "slow corner (SS)" : "fast corner (FF)"}]
+  set header [list "# $design [expr {$mode eq "func" ? "functional" : "scan shift"}] mode at the $corner_name, stand-alone constraints" \
     "#" \
     "# Written from $::env(HANDOFF_DB) and $::env(HANDOFF_SPEF) by the timer, from constraints/${design}_$mode.sdc." \
-    "# Port budgets count from the clock arrival at a register near the mean arrival of its clock. The -max" \
-    "# delays take that register's slow corner (SS) arrival and the -min delays its fast corner (FF) arrival," \
-    "# each read in a session with only that corner loaded, 5% derates included. An input adds the late" \
-    "# arrival to -max and the early arrival to -min, and an output subtracts the early arrival from -max and" \
-    "# the late arrival from -min." \
+    "# Use this file only for timing at the $corner_name, setup and hold. Port budgets count from the clock arrival" \
+    "# at a register near the mean arrival of its clock, read at this corner in a session with only this corner" \
+    "# loaded, 5% derates included. An input adds the late arrival to -max and the early arrival to -min, and an" \
+    "# output subtracts the early arrival from -max and the late arrival from -min." \
     "#" \
     [format "# %-8s %-6s %-44s %10s %10s %10s" Clock Corner "Reference register" "Early ps" "Late ps" "Mean ps"]]
-  foreach corner {slow fast} {
-    dict for {clock entry} [dict get $references $corner] {
-      lappend header [format "# %-8s %-6s %-44s %10.2f %10.2f %10.2f" $clock $corner [dict get $entry pin] \
-        [dict get $entry early] [dict get $entry late] [dict get $entry mean]]
-    }
+  dict for {clock entry} $references {
+    lappend header [format "# %-8s %-6s %-44s %10.2f %10.2f %10.2f" $clock $corner [dict get $entry pin] \
+      [dict get $entry early] [dict get $entry late] [dict get $entry mean]]
   }
   lappend header "#" "# The mean is over the clock's registers, midway between early and late arrival." ""
   write_file $sdc_file "[join $header \n]\n$body"
@@ -265,7 +260,6 @@ if {$step eq "write"} {
 }
 
 if {$step eq "check"} {
-  set corner $::env(HANDOFF_SDC_CORNER)
   load_design $corner
 
   # Read the written constraints alone
@@ -274,10 +268,9 @@ if {$step eq "check"} {
   puts "handoff_sdc: read $sdc_file at the $corner corner"
 
   # Compare with the slack under the sourced constraints
-  # Port groups are compared at the corner whose arrival their budgets take: setup at the slow corner, hold
-  # at the fast one. Clock reconvergence credit between the reference register and a port register cannot
-  # be written as a number, so port groups are compared with the credit off, and with it on the written
-  # constraints may only be more pessimistic.
+  # Every port group is compared for setup and hold at this corner. Clock reconvergence credit between the
+  # reference register and a port register cannot be written as a number, so port groups are compared with
+  # the credit off, and with it on the written constraints may only be more pessimistic.
   set expected {}
   foreach row [split [read_file [file join $work_dir ${mode}_$corner.slack]] \n] {
     lassign $row name check crpr slack
@@ -295,9 +288,6 @@ if {$step eq "check"} {
     set key [list $name $check $crpr]
     set label [expr {$check eq "max" ? "setup" : "hold"}]
     set is_port [expr {$name in $port_names}]
-    if {$is_port && ($check eq "max") != ($corner eq "slow")} {
-      continue
-    }
     if {!$is_port && $crpr eq "off"} {
       continue
     }
