@@ -111,7 +111,8 @@
       "+test=backpressure +seed=8",
       "+test=descriptors +seed=9",
       "+test=registers +seed=10",
-      "+test=fill +seed=11"
+      "+test=fill +seed=11",
+      "+test=markers +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

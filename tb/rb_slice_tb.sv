@@ -279,6 +279,7 @@ module rb_slice_tb;
       "descriptors":     test_descriptors();
       "registers":       test_registers();
       "fill":            test_fill();
+      "markers":         test_markers();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -37,6 +37,7 @@
   realtime reg_ack_taken = -1.0;
   int      reg_low_cycles = 0;
   bit      reg_judged = 1'b0;
+  int      reg_ack_count = 0;
   int      occupancy_seen [PORTS];
 
   function automatic void host_init();
@@ -69,6 +70,24 @@
       end
     end
   end
+
+  // Count every acknowledge
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1) begin
+      reg_ack_count++;
+    end
+  end
+
+  // Wait 2.5 reg_clk cycles after core_rst_n rises before an access that must reach the core.
+  // Core-ready rises up to four core cycles after the pin and then crosses the port's two-flop
+  // synchronizer, so a request that rises up to 2.4 cycles after the pin can still be refused.
+  localparam real CORE_READY_NS = 25.0;
+
+  task automatic wait_core_ready();
+    int cycles;
+    cycles = int'(CORE_READY_NS / core_period_ns + 1.5);
+    wait (core_rst_n === 1'b1 && core_high_cycles >= cycles);
+  endtask
 
   // Raise the request on a falling edge and hold it until reg_ack is seen
   task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,

@@ -67,7 +67,10 @@
         lane_phase_fs[3] = longint'(period * 0.6);
       end
       "registers": begin
-        watchdog_us = 60.0;
+        watchdog_us = 100.0;
+      end
+      "markers": begin
+        watchdog_us = 80.0;
       end
       "fill": begin
         watchdog_us = 60.0;
@@ -275,6 +278,7 @@
         core_reset_pulse(64, 1'b0);
       end
     join
+    wait_core_ready();
     checks++;
     if (!acked || (error === 1'b1 && rdata !== 32'h0)) begin
       fail($sformatf("write with a core reset %0d cycles into it: ack %b, error %b, data %h", k, acked, error,
@@ -307,6 +311,7 @@
         reg_expect_error(1'b1, ADDR_THRESHOLD + 12'd2, 32'h5, "core in reset");
       end
     join
+    wait_core_ready();
     reg_expect(ADDR_THRESHOLD + 12'd2, 32'h1, "THRESHOLD_SHIFT[2] after a write during core reset");
 
     // Core resets swept over a register write
@@ -315,15 +320,17 @@
       core_reset_during_write(k);
     end
 
-    // Core reset with accesses in the first cycle after it
+    // Core reset with an access in the first cycle after it, which still meets core-ready low
     wait_rows(MARKER_ROWS - 1300);
-    note("core reset with accesses in the first cycle after it");
+    note("core reset with an access in the first cycle after it");
     set_ready_all(READY_LOW, 0);
     core_reset_pulse(64);
     reg_read_first(ADDR_COUNTER + 12'(2 * counter_slips(0)), rdata, error, acked);
-    check(acked && error === 1'b0 && rdata === 32'h0,
+    check(acked && error === 1'b1 && rdata === 32'h0,
           $sformatf("slip counter read in the first cycle after core reset: ack %b, error %b, data %h",
                     acked, error, rdata));
+    wait_core_ready();
+    reg_expect(ADDR_COUNTER + 12'(2 * counter_slips(0)), 32'h0, "slip counter after core reset");
     reg_expect(ADDR_ID, ID_VALUE, "ID after core reset");
     reg_expect(ADDR_CLASS + 12'd1, 32'h0, "CLASS_TABLE[1] after core reset");
     configure_pairs();
@@ -983,6 +990,126 @@
     check_lane_counters(slip_low, slip_high, marker_count, marker_count);
   endtask
 
+  // Rows between a stray marker and the real markers
+  int dropped_first [$];
+  int dropped_last [$];
+
+  // Move a lane to a new skew in words, one word every 50 of its cycles
+  task automatic move_lane(input int i, input int skew);
+    longint step_fs;
+    step_fs = longint'(LANE_NOMINAL_FS * 0.02);
+    if (skew > lane_skew[i]) begin
+      stretch_lane(i, step_fs, 50 * (skew - lane_skew[i]));
+    end else if (skew < lane_skew[i]) begin
+      stretch_lane(i, -step_fs, 50 * (lane_skew[i] - skew));
+    end
+    lane_skew[i] = skew;
+  endtask
+
+  task automatic set_skews(input int skew [LANES]);
+    fork
+      move_lane(0, skew[0]);
+      move_lane(1, skew[1]);
+      move_lane(2, skew[2]);
+      move_lane(3, skew[3]);
+    join
+    note($sformatf("lanes now trail by %0d %0d %0d %0d words", skew[0], skew[1], skew[2], skew[3]));
+  endtask
+
+  // Set one lane's marker flag on an idle row a few words before the real markers. That lane must count
+  // one marker error, the row is consumed on every lane, and the lanes align again on the marker row
+  // with their true offsets. The hunt drops the rows in between.
+  task automatic stray_marker(input int lane, input int words, inout int marker_errors [LANES]);
+    int marker_row;
+    int stray_row;
+    int rows;
+    int zero [LANES];
+    marker_row = next_marker_after(rows_done + 400);
+    stray_row = marker_row - words;
+    wait_rows(marker_row - 300);
+
+    // Queue one-cell packets up to the stray row and leave that row idle
+    rows = stray_row - generate_next;
+    if (rows < 1 || open_packet != 0) begin
+      fail($sformatf("bench: rows up to %0d already generated", generate_next - 1));
+      return;
+    end
+    for (int n = 0; n < rows; n++) begin
+      send_packet(traffic_tags[random_range(0, traffic_tags.size() - 1)], 1);
+    end
+    send_idle(1);
+    extra_marker_row[lane] = stray_row;
+    note($sformatf("marker on lane %0d at row %0d, %0d words before marker row %0d", lane, stray_row, words,
+                   marker_row));
+
+    // Aligned again right after the marker row
+    wait_rows(marker_row + 2);
+    for (int id = packet_count - 1; id >= 1 && packet_last_row[id] > stray_row; id--) begin
+      if (packet_first_row[id] < marker_row) begin
+        packet_unsure[id] = 1'b1;
+      end
+    end
+    dropped_first.push_back(stray_row + 1);
+    dropped_last.push_back(marker_row - 1);
+    reg_expect(ADDR_STATUS, 32'h1f, $sformatf("STATUS just after marker row %0d", marker_row));
+
+    // One marker error on that lane and no other event
+    marker_errors[lane]++;
+    wait_rows(marker_row + 100);
+    for (int i = 0; i < LANES; i++) begin
+      zero[i] = 0;
+    end
+    check_lane_counters(zero, zero, marker_errors, marker_errors);
+  endtask
+
+  // No packet from the rows that the hunt drops may reach a port
+  task automatic check_dropped_rows();
+    foreach (dropped_first[n]) begin
+      for (int id = 1; id < packet_count; id++) begin
+        if (packet_first_row[id] < dropped_first[n] || packet_last_row[id] > dropped_last[n]) begin
+          continue;
+        end
+        checks++;
+        if (packet_got[id] != 0) begin
+          fail($sformatf("packet %0d on row %0d, between a stray marker and the marker row, reached ports %02h",
+                         id, packet_first_row[id], packet_got[id]));
+        end
+      end
+    end
+  endtask
+
+  // A stray marker on lanes 1 to 3 just before the real markers, at three sets of lane skews. Every lane
+  // meets two of them, and every distance from 2 to 4 words is used twice.
+  task automatic test_markers();
+    int skews [3][LANES] = '{'{0, 1, 2, 3}, '{0, 0, 0, 0}, '{3, 2, 1, 0}};
+    int stray_lane [6] = '{1, 3, 2, 1, 3, 2};
+    int stray_words [6] = '{2, 4, 3, 4, 3, 2};
+    int marker_errors [LANES];
+    int zero [LANES];
+    bring_up();
+    configure_pairs();
+    traffic_profile(0, 0, 100, 1);
+    set_ready_all(READY_HIGH, 0);
+    traffic_on = 1'b1;
+    note("traffic on, a one-cell packet on every row");
+    for (int i = 0; i < LANES; i++) begin
+      marker_errors[i] = 0;
+      zero[i] = 0;
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      if (n > 0 && n % 2 == 0) begin
+        set_skews(skews[n / 2]);
+      end
+      stray_marker(stray_lane[n], stray_words[n], marker_errors);
+    end
+
+    drain();
+    finish_checks(1'b1);
+    check_dropped_rows();
+    check_lane_counters(zero, zero, marker_errors, marker_errors);
+  endtask
+
   // Ready dropped at every beat position and at random, then one long packet streaming
   task automatic test_backpressure();
     int stream_before;
@@ -1088,6 +1215,195 @@
     drain();
     finish_checks(1'b0);
     check_lanes_clean();
+  endtask
+
+  // Hold a read through a register-port reset of 4 reg_clk cycles. The reset falls fall_ns and the
+  // request rises request_ns after the next reg_clk rising edge, and the host keeps the request high
+  // until it samples reg_ack, which must come once and only after the port has left reset.
+  localparam int HOLD_WATCH_CORE_CYCLES = 3000;
+
+  int held_good = 0;
+
+  task automatic read_through_port_reset(input bit [11:0] addr, input bit [31:0] expected, input string name,
+                                         input real fall_ns, input real request_ns);
+    realtime released;
+    realtime answered;
+    bit [31:0] rdata;
+    bit error;
+    int acks;
+    string what;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    acks = reg_ack_count;
+    released = 0.0;
+    answered = 0.0;
+    rdata = '0;
+    error = 1'b0;
+    fork
+      begin
+        #(fall_ns);
+        reg_rst_n = 1'b0;
+        #(40.0);
+        reg_rst_n = 1'b1;
+        released = $realtime;
+      end
+      begin
+        #(request_ns);
+        reg_write = 1'b0;
+        reg_addr = addr;
+        reg_wdata = '0;
+        reg_req = 1'b1;
+        reg_waiting = 1'b1;
+        forever begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) begin
+            answered = $realtime;
+            rdata = reg_rdata;
+            error = reg_error;
+            reg_ack_taken = $realtime;
+            break;
+          end
+          if (released > 0.0 && $realtime - released > HOLD_WATCH_CORE_CYCLES * core_period_ns) begin
+            break;
+          end
+        end
+        reg_req = 1'b0;
+        reg_waiting = 1'b0;
+      end
+    join
+    repeat (3) @(negedge reg_clk);
+    reg_busy = 1'b0;
+
+    // One answer, after the reset, with the register's value
+    acks = reg_ack_count - acks;
+    if (request_ns < fall_ns) begin
+      what = $sformatf("%s read held through a register-port reset, raised %0.3f cycles before it falls", name,
+                       (fall_ns - request_ns) / 10.0);
+    end else begin
+      what = $sformatf("%s read held through a register-port reset, raised %0.3f cycles after it falls", name,
+                       (request_ns - fall_ns) / 10.0);
+    end
+    checks += 2;
+    if (answered == 0.0) begin
+      fail($sformatf("%s: no reg_ack within %0d core cycles after the port left reset", what,
+                     HOLD_WATCH_CORE_CYCLES));
+    end else if (answered < released) begin
+      fail($sformatf("%s: reg_ack before the port left reset", what));
+    end else if (error !== 1'b0 || rdata !== expected) begin
+      fail($sformatf("%s: reg_error %b, reg_rdata %h, expected %h", what, error, rdata, expected));
+    end
+    if (acks > 1) begin
+      fail($sformatf("%s: %0d acknowledges", what, acks));
+    end else if (answered > released && error === 1'b0 && rdata === expected) begin
+      held_good++;
+    end
+  endtask
+
+  // Reads of the classifier held through register-port resets, then counter reads during the clear
+  task automatic held_requests();
+    byte masks [8];
+    int tag;
+    real fall_ns;
+    real request_ns;
+    for (int t = 0; t < 8; t++) begin
+      masks[t] = byte'(8'h5a + 8'h2f * t);
+      set_class(48 + t, masks[t]);
+    end
+
+    // Sweep the request from 1.25 cycles before the reset falls to 2 cycles after it, in eighths at one
+    // reset phase and in quarters at another. Each read starts with the port idle, 3 cycles after the last.
+    note("reads held through register-port resets");
+    held_good = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      fall_ns = (phase == 0) ? 13.0 : 18.0;
+      for (int k = -10; k <= 16; k++) begin
+        if (phase == 1 && k % 2 != 0) begin
+          continue;
+        end
+        tag = (k + 10) % 8;
+        repeat (3) @(posedge reg_clk);
+        read_through_port_reset(ADDR_CLASS + 12'(48 + tag), 32'(masks[tag] & 8'hff),
+                                $sformatf("CLASS_TABLE[%0d]", 48 + tag), fall_ns, fall_ns + 1.25 * k);
+        tag = (tag + 1) % 8;
+        reg_expect(ADDR_CLASS + 12'(48 + tag), 32'(masks[tag] & 8'hff),
+                   $sformatf("CLASS_TABLE[%0d] after a held read", 48 + tag));
+      end
+    end
+    note($sformatf("%0d of 41 held reads answered once after the reset with the right value", held_good));
+
+    // Counter reads raised 2.5 to 3.25 cycles after a core reset, inside the 64-cycle counter clear, with
+    // the register-port reset falling while they wait for it
+    note("counter reads held through a register-port reset during the counter clear");
+    held_good = 0;
+    for (int k = 0; k < 4; k++) begin
+      core_reset_pulse(64);
+      request_ns = $realtime + 10.0 * (2.5 + 0.25 * k) - (reg_rise_time + 10.0);
+      read_through_port_reset(ADDR_COUNTER + 12'(2 * (5 + 7 * k)), 32'h0, $sformatf("COUNTER_LO[%0d]", 5 + 7 * k),
+                              request_ns + 2.5 * (k + 1), request_ns);
+      reg_expect(ADDR_COUNTER + 12'(2 * (5 + 7 * k) + 1), 32'h0,
+                 $sformatf("COUNTER_HI[%0d] after a held read", 5 + 7 * k));
+    end
+    note($sformatf("%0d of 4 held counter reads answered once after the reset with the right value", held_good));
+    wait_core_ready();
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the held reads");
+  endtask
+
+  // Read a register while a core reset of 64 cycles falls 1.3 to 3.3 reg_clk cycles after the request
+  // rises, in 64 steps. The answer is either the register or reg_error with reg_rdata 0.
+  task automatic reads_across_core_reset(input bit [11:0] addr, input bit [31:0] expected, input string name);
+    bit [31:0] rdata;
+    bit error;
+    bit acked;
+    int acks;
+    int refused;
+    int wrong;
+    real delay_ns;
+    refused = 0;
+    wrong = 0;
+    for (int k = 0; k < 64; k++) begin
+      delay_ns = 10.0 * (1.3 + k / 32.0);
+      wait_core_ready();
+      @(negedge reg_clk);
+      acks = reg_ack_count;
+      fork
+        reg_access(1'b0, addr, '0, rdata, error, acked, 1'b1);
+        begin
+          #(delay_ns);
+          core_rst_n = 1'b0;
+          shadow_core_reset();
+          repeat (64) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (3) @(posedge reg_clk);
+      wait_core_ready();
+      acks = reg_ack_count - acks;
+      checks += 2;
+      if (acks != 1) begin
+        fail($sformatf("%s read with a core reset %0.3f cycles after it: %0d acknowledges", name, delay_ns / 10.0,
+                       acks));
+      end
+      if (acked && error === 1'b1) begin
+        refused++;
+        if (rdata !== 32'h0) begin
+          wrong++;
+          fail($sformatf("%s read with a core reset %0.3f cycles after it: reg_error with reg_rdata %h", name,
+                         delay_ns / 10.0, rdata));
+        end
+      end else if (acked && (error !== 1'b0 || rdata !== expected)) begin
+        wrong++;
+        fail($sformatf("%s read with a core reset %0.3f cycles after it: reg_error %b, reg_rdata %h, expected %h",
+                       name, delay_ns / 10.0, error, rdata, expected));
+      end
+    end
+    note($sformatf("%s read across 64 core resets: %0d with reg_error, %0d with the value, %0d wrong", name, refused,
+                   64 - refused - wrong, wrong));
+    wait_core_ready();
+    reg_expect(addr, expected, $sformatf("%s after the core resets", name));
   endtask
 
   // Register map
@@ -1212,9 +1528,16 @@
     reg_expect_error(1'b0, ADDR_COUNTER, '0, "core in reset");
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    wait_core_ready();
     reg_expect(ADDR_THRESHOLD, 32'h1, "THRESHOLD_SHIFT[0] after core reset");
     for (int tag = 60; tag < 64; tag++) begin
       reg_expect(ADDR_CLASS + 12'(tag), 32'h0, $sformatf("CLASS_TABLE[%0d] after core reset", tag));
     end
     reg_expect(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT after core reset");
+
+    held_requests();
+
+    note("reads answered across a core reset");
+    reads_across_core_reset(ADDR_ID, ID_VALUE, "ID");
+    reads_across_core_reset(ADDR_FREE, BUFFER_CELLS, "FREE_COUNT");
   endtask
