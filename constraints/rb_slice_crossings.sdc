@@ -79,7 +79,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $ack_source -to $ack_s
 set_false_path -hold -from $ack_source -to $ack_sync
 
 # Bound the held read data and error flag
-# They are loaded before the acknowledge rises and held until the request falls.
+# They load only at the core edge that raises the acknowledge and are outside the core reset, so they hold until
+# the next acknowledge, which the port cannot draw before it has read them through the synchronized acknowledge.
 set_max_delay $crossing_bound -ignore_clock_latency -from $response_held -to [get_clocks reg_clk]
 # The fields are held across the handshake and the clocks are asynchronous.
 set_false_path -hold -from $response_held -to [get_clocks reg_clk]

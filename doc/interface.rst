@@ -118,7 +118,8 @@ are read together whenever each has a word. Each such read gives one row: lane 0
 row bits 127:0, lane 1's in 255:128, lane 2's in 383:256 and lane 3's in 511:384. Marker
 rows carry no data and are dropped. While aligned, every 4,096th row must be a marker on all
 four lanes, and no other row may hold a marker. A lane that misses a marker or shows one out
-of place counts one marker error, and the core drops alignment and hunts again.
+of place counts one marker error, and the core drops alignment and hunts again. The row that
+shows a marker error is consumed, so the lanes align on the next marker row after it.
 
 While aligned, the core counts a slip on a lane when the write pointer it has synchronized
 leads its read pointer by 7 words or more. A slip also drops alignment, and the lane's read
@@ -196,13 +197,23 @@ Register port
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
 until it samples ``reg_ack`` high, then lowers ``reg_req`` on the next edge. ``reg_ack`` is a
 one-cycle pulse that carries ``reg_rdata`` and ``reg_error``. The port starts the next access
-only after it has seen ``reg_req`` low. An access is carried to the core through two-flop
+only after it has seen ``reg_req`` low, or after its own reset: a request still high when the
+port leaves reset is taken as a new access. An access is carried to the core through two-flop
 synchronizers and takes about 6 ``reg_clk`` cycles.
 
 An access to an address not in the map, a write to a read-only register, and any access made
 while the core is in reset complete with ``reg_error`` = 1, ``reg_rdata`` = 0 and no effect.
+The port sees the core's reset through a two-flop synchronizer: it answers with ``reg_error``
+an access that starts while it sees the core in reset, without passing it to the core, and
+one already passed to the core as soon as it sees the reset. An access in progress when
+``core_rst_n`` falls, or whose ``reg_req`` rises between 1.1 and 2.4 ``reg_clk`` cycles after
+it rises, completes either with ``reg_error`` or as usual. Any other access whose ``reg_req``
+rises after ``core_rst_n`` falls and less than 1.1 cycles after it rises completes with
+``reg_error``.
+
 While ``reg_rst_n`` holds the register port in reset, ``reg_ack`` stays 0 and no request is
-taken.
+taken. A request that the host holds through the port's reset is answered once the port has
+left reset, carried out like any other access.
 
 Register map
 ------------
@@ -328,6 +339,8 @@ Resets of one domain
      - Lanes keep writing. Register accesses complete with ``reg_error``. After reset the
        core takes each lane's synchronized write pointer and hunts
    * - ``reg_rst_n``
-     - An access in flight is abandoned; no ``reg_ack`` is given for it
+     - An access in flight is abandoned; no ``reg_ack`` is given for it. A request still held
+       when the port leaves reset is taken as a new access and answered
      - The core sees the request drop and ends its side of the handshake. A write already
-       carried to the core may have taken effect; none is repeated
+       carried to the core may have taken effect, and a write still held through the reset is
+       carried out again; every write of the register map is idempotent

@@ -81,7 +81,9 @@ marker is at its head. Once all four heads are markers, the four lanes are read 
 whenever each has a word, which gives one row. Marker rows carry no data and are dropped.
 While aligned, every 4,096th row must be a marker on all four lanes and no other row may hold
 one. A lane that misses a marker or shows one out of place counts one marker error, and the
-core drops alignment and hunts again.
+core drops alignment and hunts again. The row that shows the error is consumed on every lane,
+so no marker out of place stays at a lane's head, and the lanes align on the next marker row
+after it.
 
 A slip is counted on a lane when, while aligned, its synchronized write pointer leads its
 read pointer by ``SLIP_LEAD`` = 7 words or more. The lane's read pointer then takes the
@@ -197,7 +199,10 @@ clear runs still reaches its counter within 64 cycles.
 Register accesses cross from ``reg_clk`` to the core as a four-phase request and acknowledge
 through two-flop synchronizers, with address and data held stable. The register port answers
 every access with ``reg_error`` while its synchronized core-ready is low, including an access
-already passed to the core.
+already passed to the core; one that starts then is not passed to the core. The core loads
+the answer's error flag and read data only at the edge that raises its acknowledge, outside
+its reset, so they hold until the next acknowledge whatever the core's reset does. After its own
+reset the port takes a request that is still high as a new access.
 
 
 Rates and sizes
@@ -766,9 +771,11 @@ own reset and answers every access with ``reg_error`` while the core is in reset
      - Lanes keep writing. The register port sees core-ready low and answers with
        ``reg_error``. After reset the core takes each lane's pointer as above and hunts
    * - ``reg_rst_n``
-     - An access in flight is abandoned with no ``reg_ack``
+     - An access in flight is abandoned with no ``reg_ack``. A request still high when the
+       port leaves reset is taken as a new access
      - The core sees the request drop, does not acknowledge a request that has dropped, and
-       lowers its acknowledge. A write already carried to the core may have taken effect
+       lowers its acknowledge. A write already carried to the core may have taken effect, and
+       a write held through the reset is carried out again (every write is idempotent)
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -792,10 +799,14 @@ below is that loss plus the internal reset that the domain's sequence and handsh
      - 5 lane cycles
      - 16 lane cycles
    * - ``core_rst_n``
-     - Core-ready low reaches the register port (678 ps and two ``reg_clk`` cycles, 20.7 ns),
-       the port answers and drops its request at its next edge (10 ns), and the drop reaches
-       the core (678 ps and two core cycles, 2.1 ns), all before the core leaves reset. That
-       is 32.8 ns or 49 core cycles after the first reset cycle, 50 internal cycles
+     - The core takes a request that is high when it leaves reset, so a request passed to it
+       before the reset must be seen low first. Core-ready falls at the end of the first reset
+       cycle and reaches the register port's synchronizer within 678 ps, which shows it low
+       two ``reg_clk`` edges later at most (20.7 ns). The port, in its wait for the
+       acknowledge, answers with ``reg_error`` and drops the request at its next edge
+       (10 ns). The drop reaches the core's synchronizer within 678 ps and is seen two core
+       edges later (2.0 ns). That is 32.8 ns or 49 core cycles after the first reset cycle,
+       50 internal cycles
      - 51 core cycles
      - 64 core cycles
    * - ``reg_rst_n``

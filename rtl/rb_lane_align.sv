@@ -30,6 +30,7 @@ module rb_lane_align
   logic                 marker_due;
   logic                 lock;
   logic                 pop;
+  logic                 consume;
   logic                 lose;
   logic                 aligned_q;
   logic                 align_lost_q;
@@ -104,7 +105,7 @@ module rb_lane_align
         seen_q <= fresh;
         if (!ready_q) begin
           read_q <= seen_q;
-        end else if (pop || lock || (!aligned_q && drop[i])) begin
+        end else if (pop || lock || consume || (!aligned_q && drop[i])) begin
           read_q <= read_q + 4'd1;
         end
       end
@@ -144,12 +145,15 @@ module rb_lane_align
   // Row decisions
   // While hunting, a lane parked on a marker gives it up without a count once its lead
   // reaches SLIP_LEAD, because another lane may already have passed the same marker.
+  // A row that shows a marker error is consumed on every lane, so no lane's head keeps a
+  // marker out of place and the lanes align on the next marker row after it.
   assign all_ready = &ready;
   assign row_ready = all_ready && &has_word && !(|over);
   assign marker_due = row_count_q == '0;
   assign mismatch = head_marker ^ {NUM_LANES{marker_due}};
   assign lock = !aligned_q && row_ready && &head_marker;
   assign pop = aligned_q && row_ready && !(|mismatch);
+  assign consume = aligned_q && row_ready && |mismatch;
   assign lose = aligned_q && (!all_ready || |over || (row_ready && |mismatch));
 
   // Alignment state and events
@@ -199,7 +203,7 @@ module rb_lane_align
   a_event_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) (|ev_slip || |ev_marker_error) |-> align_lost)
     else $error("lane event without an alignment loss");
 
-  a_pop_safe: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop || lock) |-> all_ready && &has_word && !(|over))
+  a_pop_safe: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop || lock || consume) |-> all_ready && &has_word && !(|over))
     else $error("row taken from a lane that is not safe to read");
 
 endmodule

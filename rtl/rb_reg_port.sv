@@ -37,10 +37,11 @@ module rb_reg_port (
     .q   (ack_sync)
   );
 
-  // Wait out the synchronizer after reset or time-out
-  // The synchronizer reads 0 while it refills, and a core that leaves reset
-  // as the access times out can still send a short acknowledge. Either is
-  // trusted to be low only after three more cycles.
+  // Wait out the synchronizers after reset or an error answer
+  // The synchronizers read 0 while they refill, and a core that leaves reset
+  // as an access is refused can still send a short acknowledge. The
+  // acknowledge is trusted to be low, and core-ready to be current, only
+  // after three more cycles.
   logic [1:0] settle_count;
   logic       settled;
   logic       timeout;
@@ -55,17 +56,18 @@ module rb_reg_port (
 
   assign settled = (settle_count == 2'd3);
 
-  // Arm on a low request
-  // A request that stays high through a whole reset belongs to an abandoned
-  // access and is not taken, so that no write is repeated. The settle count
-  // is still nonzero in the first cycle of a reset, which starts the search
-  // for a low request anew.
+  // Arm on a low request, or on the port's own reset
+  // After an access the port waits for the host to lower the request. A reset
+  // abandons any access, and the host may hold its request through it, so a
+  // request still high when the port leaves reset is taken as a new access.
+  // Every write of the register map is idempotent, so a write repeated that
+  // way is harmless.
   logic req_armed;
   logic start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_armed <= !reg_req || (req_armed && settle_count == 2'd0);
+      req_armed <= 1'b1;
     end else if (start) begin
       req_armed <= 1'b0;
     end else if (!reg_req) begin
@@ -75,23 +77,15 @@ module rb_reg_port (
 
   assign start = (state == IDLE) && reg_req && req_armed;
 
-  // Time out on a core in reset
-  // The core's ready status arrives late through its synchronizer, so an
-  // access only fails here once the core has been seen in reset for eight
-  // cycles. Shorter resets are answered by the core itself.
-  logic [2:0] not_ready_count;
-  logic       not_ready_long;
+  // Refuse while the core is not ready
+  // An access that starts while the synchronized core-ready is low is answered
+  // with an error at once and is not passed to the core. One already passed to
+  // the core is answered with an error as soon as core-ready is seen low,
+  // unless its acknowledge arrives in the same cycle.
+  logic refuse;
 
-  always_ff @(posedge clk) begin
-    if (rst || start || core_ready_sync) begin
-      not_ready_count <= '0;
-    end else if (!not_ready_long) begin
-      not_ready_count <= not_ready_count + 1'b1;
-    end
-  end
-
-  assign not_ready_long = (not_ready_count == 3'd7);
-  assign timeout = (state == WAIT_ACK) && !ack_sync && not_ready_long;
+  assign refuse = start && !core_ready_sync;
+  assign timeout = (state == WAIT_ACK) && !ack_sync && !core_ready_sync;
 
   // Capture the access
   always_ff @(posedge clk) begin
@@ -116,7 +110,11 @@ module rb_reg_port (
       reg_rdata <= '0;
       case (state)
         IDLE: begin
-          if (start) begin
+          if (refuse) begin
+            reg_ack <= 1'b1;
+            reg_error <= 1'b1;
+            state <= WAIT_RELEASE;
+          end else if (start) begin
             xfer_req <= 1'b1;
             state <= WAIT_ACK;
           end

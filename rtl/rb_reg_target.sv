@@ -55,32 +55,13 @@ module rb_reg_target
     end
   end
 
-  // Mark a request held through reset
-  // A request seen for three cycles of a core reset was made while the core
-  // was in reset. It is answered with an error when the reset ends, so that
-  // it has no effect and no access waits forever.
-  logic [1:0] reset_request_count;
-  logic       reset_request;
-
-  always_ff @(posedge clk) begin
-    if (!xfer_req_sync) begin
-      reset_request_count <= '0;
-    end else if (rst && !reset_request) begin
-      reset_request_count <= reset_request_count + 1'b1;
-    end
-  end
-
-  assign reset_request = (reset_request_count == 2'd3);
-
   // Capture the access
-  logic        access_stale;
   logic        access_write;
   logic [11:0] access_addr;
   logic [NUM_PORTS-1:0] access_wdata;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      access_stale <= reset_request;
       access_write <= xfer_write;
       access_addr <= xfer_addr;
       access_wdata <= xfer_wdata[NUM_PORTS-1:0];
@@ -111,10 +92,9 @@ module rb_reg_target
   assign writable = is_threshold || is_table;
   assign port_index = access_addr[2:0];
 
-  assign access_error = access_stale
-                        || (access_write ? !writable
-                                         : !(is_id || is_status || is_free_count || is_threshold
-                                             || is_occupancy || is_table || is_counter));
+  assign access_error = access_write ? !writable
+                                      : !(is_id || is_status || is_free_count || is_threshold
+                                          || is_occupancy || is_table || is_counter);
 
   // Select read data
   logic [31:0] high_word;
@@ -194,12 +174,23 @@ module rb_reg_target
     endcase
   end
 
+  // Answer fields
+  // The error flag and read data load only at the edge that raises the
+  // acknowledge, and the core reset neither clears nor loads them. They hold
+  // until the next acknowledge, which needs the request to fall and rise
+  // again, so the register port reads them stable whatever the core's reset
+  // does.
+  always_ff @(posedge clk) begin
+    if (!rst && finish && !req_low_seen) begin
+      xfer_error <= finish_error;
+      xfer_rdata <= finish_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       xfer_ack <= 1'b0;
-      xfer_error <= 1'b0;
-      xfer_rdata <= '0;
       table_write <= 1'b0;
       counter_req <= 1'b0;
     end else begin
@@ -215,8 +206,6 @@ module rb_reg_target
           state <= IDLE;
         end
       end else if (finish) begin
-        xfer_error <= finish_error;
-        xfer_rdata <= finish_data;
         xfer_ack <= !req_low_seen;
         state <= req_low_seen ? IDLE : ACK;
       end else if (state == DECODE) begin

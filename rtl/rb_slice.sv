@@ -778,8 +778,8 @@ module rb_slice
     .xfer_rdata      (xfer_rdata)
   );
 
-  // Keep the request synchronizer out of the core reset, so that the target
-  // sees a request made during a reset and can refuse it afterwards.
+  // Keep the request synchronizer out of the core reset, so that it follows
+  // the request level through a core reset.
   rb_sync #(.WIDTH(1)) u_req_sync (
     .clk (core_clk),
     .rst (1'b0),

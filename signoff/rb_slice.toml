@@ -154,7 +154,7 @@ reason = "register acknowledge level into the register clock"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_target.xfer_rdata*", "u_reg_target.xfer_error*"]
-reason = "register read data and error flag, held from before the acknowledge rises until the request falls"
+reason = "register read data and error flag, loaded with the acknowledge and outside the core reset, held until the next acknowledge, read only after the acknowledge is synchronized"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -102,8 +102,8 @@ module rb_regs_tb;
     .xfer_rdata      (xfer_rdata)
   );
 
-  // Keep the request synchronizer out of the core reset, so that the target
-  // sees a request made during a reset and can refuse it afterwards.
+  // Keep the request synchronizer out of the core reset, so that it follows
+  // the request level through a core reset.
   rb_sync #(.WIDTH(1)) u_req_sync (
     .clk (core_clk),
     .rst (1'b0),
@@ -527,11 +527,16 @@ module rb_regs_tb;
         error_expect(1'b1, 12'h00a);
       end
     join
+    wait_ready();
     read_expect(12'h00a, 32'd1);
 
+    // A request that rises in the first register cycle after the pin rises meets core-ready still
+    // low, so it is refused with no effect; the next access is carried out.
     $display("access in the first cycle after a core reset");
     core_reset(64);
+    error_expect(1'b1, 12'h00c);
     read_expect(12'h000, 32'h5242_0100);
+    read_expect(12'h00c, 32'd1);
     write_expect(12'h00c, 32'd3);
     read_expect(12'h00c, 32'd3);
     wait_core(120);
