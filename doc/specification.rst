@@ -878,13 +878,19 @@ Spare flops are on no chain.
 Hold repair
 -----------
 
-Hold repair runs at three stages: after the tree, on global routes and on extracted wires in
-the ECO stage. Each aims past the 8 ps hold uncertainty by its own margin: 10 ps after the
-tree, 5 ps on global routes and 5 ps in the ECO stage. Sign-off read the fast-corner hold of
-the finished layout 0.6 ps below the ECO stage's own figure in run r12 (8.6 against 9.15 ps)
-and 2.4 ps below it in run r15 (2.9 against 5.3 ps). Run r09 recorded sign-off's 8.6 ps
-alone. The last margin therefore stays at 5 ps, and no stage gives any margin back in release
-1.2.
+Hold repair runs at two stages: after the tree, and on extracted wires in the ECO stage after
+the routed trim. Each aims past the 8 ps hold uncertainty by its own margin: 10 ps after the
+tree and 5 ps in the ECO stage. Sign-off read the fast-corner hold of the finished layout 0.6
+ps below the ECO stage's own figure in run r12 (8.6 against 9.15 ps) and 2.4 ps below it in
+run r15 (2.9 against 5.3 ps). Run r09 recorded sign-off's 8.6 ps alone. The last margin
+therefore stays at 5 ps.
+
+Releases 1.0 to 1.2 also repaired hold on global routes, with 5 ps. Those pads were sized on
+estimated wires and on the tree before its routed trim, and most were not needed: in the first
+build of release 1.3 (run r20), 4,382 of that stage's 4,899 pads lay on paths with 30 ps or
+more of hold slack at FF in the finished layout. From release 1.3 the global-route stage
+repairs setup only. On the same placement and tree the ECO stage then padded 4 ends, and the
+hold buffers fell from 8,441 to 3,652 with the finished hold at FF within 0.5 ps (run r20).
 
 Release 1.1 ended with 22,926 hold buffers, 8.5% of its cell area. The table gives the pins
 that their chains end at (run r15, counted with ``scripts/hold_buffers.py``).
@@ -1120,3 +1126,11 @@ sign-off run r15 of commit d6013a3, which holds that RTL, passed.
 A later change to ``rtl/`` needs a reason from a report, a review row or a failing test,
 named in its commit message and in the run record that follows it. Release 1.2 changes the
 layout flow alone, and keeps the RTL of commit ded4374.
+
+Release 1.3 lifts the freeze for three repairs, each shown by a testbench test that fails on
+the RTL of commit ded4374 and passes after the repair: a request that the host holds through
+a register-port reset is answered (the ``registers`` run's held requests), a read whose
+answer crosses a core reset returns the register or ``reg_error`` (the ``registers`` run's
+reads across a core reset), and the row that shows a marker error is consumed, so a stray
+marker cannot make the lanes align off by a few words (the ``markers`` run). The RTL froze
+again at commit 0c7b2ff, which holds all three.

@@ -72,12 +72,11 @@ foreach inst [$block getInsts] {
     [expr {100.0 * $crossings / $tracks}]]
 }
 
-# Repair timing on the global routes
+# Repair setup on the global routes
+# Hold is left to the ECO stage, which repairs it on extracted wires after the routed trim. Pads added
+# here on the estimated, untrimmed tree ended with 30 ps or more of hold slack in the finished layout.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_route
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin_route
-set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

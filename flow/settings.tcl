@@ -150,9 +150,8 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # Pairs of layer and share of its capacity held back.
 set global_route_adjustments {}
 
-# Timing repair on global routes
+# Setup repair on global routes
 set setup_margin_route 5
-set hold_margin_route 5
 
 # Fill after detailed routing
 # Plain fillers only, because a decap's own first metal could break spacing to the routed wires. Each
