@@ -174,7 +174,8 @@ foreach vt {R L SL} {
 }
 
 # Timing ECO on the routed design
-# The sign-off extraction read setup 6 ps worse than the flow's own in run r09, so the margins cover that.
+# The sign-off extraction read setup 6 ps worse than the flow's own in run r09, and hold 5.4 ps worse at a
+# scan hop in run r20, so the margins cover that.
 set eco_rounds 3
 set setup_margin_eco 15
-set hold_margin_eco 5
+set hold_margin_eco 10
