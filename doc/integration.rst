@@ -34,7 +34,7 @@ control pins, then its lower half. The north edge has no pins.
 Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output into 5 fF. Keep
 the top's drivers and loads at or inside these.
 
-The clocks enter at these points of the finished layout (run r18; the same in releases 1.0 to
+The clocks enter at these points of the finished layout (run r20; the same in releases 1.0 to
 1.2), in um from the die's southwest corner:
 
 .. list-table::
@@ -78,9 +78,9 @@ Clocks
      - Configuration clock
 
 The clocks are asynchronous to each other. Inside the block each clock has at most 380 ps
-of insertion delay and 60 ps of skew. The finished layout of release 1.2 (run r18) gives these
+of insertion delay and 60 ps of skew. The finished layout of release 1.3 (run r20) gives these
 insertion delays from the clock pin to the clock pins of its sinks, without derates. The clock
-gates are left out. The sinks of ``core_clk`` are its 30,864 registers, of which 40 are spare
+gates are left out. The sinks of ``core_clk`` are its 30,861 registers, of which 40 are spare
 flops and one is a reset synchronizer's first stage, and the 18 clock pins of the 13 macros,
 which release 1.2 clocks up to 10 ps ahead of the earliest register (the specification's Hold
 repair section). Release 1.1's table counted the macros among the registers.
@@ -93,29 +93,29 @@ repair section). Release 1.1's table counted the macros among the registers.
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``core_clk``
-     - 30,864 registers, 18 macro pins
-     - 295.4 / 321.1 / 348.1
-     - 198.0 / 214.3 / 235.8
+     - 30,861 registers, 18 macro pins
+     - 303.9 / 329.5 / 354.2
+     - 201.1 / 220.1 / 243.1
    * - ``rx_clk0``
      - 1,173
-     - 87.6 / 94.6 / 101.5
-     - 55.0 / 59.3 / 63.7
+     - 91.3 / 98.7 / 105.4
+     - 55.5 / 60.9 / 64.8
    * - ``rx_clk1``
      - 1,173
-     - 87.7 / 95.1 / 102.3
-     - 54.3 / 60.1 / 64.6
+     - 127.5 / 135.2 / 142.2
+     - 76.9 / 83.8 / 89.3
    * - ``rx_clk2``
      - 1,173
-     - 87.9 / 94.2 / 101.2
-     - 54.0 / 59.5 / 63.7
+     - 86.2 / 92.6 / 99.4
+     - 54.1 / 58.4 / 62.7
    * - ``rx_clk3``
      - 1,173
-     - 99.2 / 105.4 / 112.4
-     - 58.5 / 64.5 / 69.7
+     - 96.4 / 103.0 / 110.6
+     - 59.6 / 64.5 / 70.3
    * - ``reg_clk``
-     - 72
-     - 137.7 / 141.4 / 145.0
-     - 91.9 / 94.3 / 97.0
+     - 69
+     - 124.6 / 128.2 / 132.3
+     - 87.2 / 89.6 / 92.2
 
 The lane and register clocks count their two spare flops each.
 
@@ -159,28 +159,28 @@ against this latency at the block's clock pin:
      - FF early / late (ps)
    * - Lane 0 inputs
      - ``rx_clk0``
-     - 85.2 / 103.2
-     - 53.0 / 63.5
+     - 89.4 / 108.0
+     - 56.4 / 66.8
    * - Lane 1 inputs
      - ``rx_clk1``
-     - 85.0 / 104.5
-     - 54.3 / 65.3
+     - 124.5 / 147.0
+     - 76.8 / 89.9
    * - Lane 2 inputs
      - ``rx_clk2``
-     - 85.1 / 103.5
-     - 54.3 / 64.8
+     - 85.3 / 104.1
+     - 54.1 / 65.0
    * - Lane 3 inputs
      - ``rx_clk3``
-     - 96.3 / 115.4
-     - 59.2 / 69.8
+     - 93.7 / 111.6
+     - 58.1 / 69.1
    * - Tool-port outputs, ``tp_ready``, scan ports of chains 0 to 15
      - ``core_clk``
-     - 302.1 / 348.9
-     - 198.7 / 228.4
+     - 306.4 / 357.6
+     - 209.5 / 241.1
    * - Register port inputs and outputs, scan port of chain 20
      - ``reg_clk``
-     - 131.6 / 151.3
-     - 87.7 / 100.3
+     - 118.6 / 137.9
+     - 83.2 / 96.3
 
 An input budget adds the late arrival to its ``-max`` delay and the early arrival to its
 ``-min`` delay. An output budget subtracts the early arrival from ``-max`` and the late one
@@ -207,7 +207,8 @@ least its minimum length.
 
 After ``core_rst_n`` rises, the counter clear takes 64 ``core_clk`` cycles and the first
 packet waits for a marker on every lane. Register accesses made while the core is in reset
-complete with ``reg_error``.
+complete with ``reg_error``, and so may those that start up to 2.4 ``reg_clk`` cycles after
+``core_rst_n`` rises, while the core's ready status crosses into the register clock.
 
 Scan
 ----
@@ -215,7 +216,7 @@ Scan
 The block has 21 scan chains, each within one clock domain: chains 0 to 15 on ``core_clk``,
 16 to 19 on ``rx_clk0`` to ``rx_clk3`` and 20 on ``reg_clk``. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold 1,926 or 1,927 registers, chains 16 to
-19 hold 1,170 and chain 20 holds 69. The test enable of every clock gate is ``scan_en``, so
+19 hold 1,170 and chain 20 holds 66. The test enable of every clock gate is ``scan_en``, so
 every register is clocked while shifting. Hook them up as follows:
 
 - Tie ``scan_en`` low in functional mode. In shift mode hold it high for the whole load and
@@ -283,8 +284,8 @@ What the top provides
   with VDD and VSS alternating, and run north to south over the core. Join every strap: the
   block's static drop was measured with each strap fed.
 - The drop budget. The specification allows 2.5% of the supply on each rail. The block's own
-  drop from its M9 pins to its cells is 1.93% on VDD and 1.35% on VSS in the sign-off ir check
-  of run r18, so the top's grid and bumps may add at most 0.57% on VDD and 1.15% on VSS at
+  drop from its M9 pins to its cells is 1.93% on VDD and 1.36% on VSS in the sign-off ir check
+  of run r20, so the top's grid and bumps may add at most 0.57% on VDD and 1.14% on VSS at
   the block's straps. The macros' power is an estimate from the specification (6 mW per
   256x256 macro and 2 mW per smaller macro), since they have no power view.
 - No top-level signal routing over the block on M1 to M7, and no top power straps on M8 and
@@ -295,6 +296,40 @@ What the top provides
   leave the top's routing room to reach them on M4 (west and east) and M5 (south).
 - Each lane's PHY marks the lane every 4,096 words, on all four lanes of a slice at the same
   word.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3 repairs the register port and the lane alignment, hands off the constraints one
+file per mode and corner, and is laid out anew from synthesis. For the chip top:
+
+- Register port: a request that you hold through a register-port reset is answered once the
+  port has left reset, and a write held that way is carried out again (every write of the
+  register map is idempotent). A read whose answer crosses a core reset returns the register,
+  or ``reg_error`` with ``reg_rdata`` 0. An access whose ``reg_req`` rises less than 1.1
+  ``reg_clk`` cycles after ``core_rst_n`` rises completes with ``reg_error``, and one that rises
+  1.1 to 2.4 cycles after it may, so wait 2.4 cycles after releasing ``core_rst_n`` or repeat
+  an access that ends in ``reg_error``.
+- Lanes: the row that shows a marker error is consumed, so the lanes align on the next marker
+  row after it. A stray marker costs one marker error and the rows up to the next marker row.
+- Constraints: take ``rb_slice_func_slow.sdc`` and ``rb_slice_shift_slow.sdc`` at SS and the
+  ``_fast`` files at FF, for setup and hold alike. Release 1.2's two files resolved every
+  ``-min`` budget with the FF arrival, which at SS made the hold budgets of the tool-port and
+  register outputs 120.5 and 51.0 ps too loose and those of ``tp_ready``, the register inputs
+  and the lane inputs 32 to 103 ps too hard. Replace them.
+- Clocks: ``core_clk`` reaches its sinks at 329.5 ps on average at SS (321.1 ps in release
+  1.2) and 220.1 ps at FF (214.3 ps), within 50.3 ps at SS. ``rx_clk1`` now reaches its
+  registers 32 to 43 ps later than the other lane clocks on average (table above). Take the constraints
+  and timing models of release 1.3, whose reference latencies changed with the new trees.
+- Scan: the same 21 chains on the same pins. Chain 20 on ``reg_clk`` now holds 66 registers
+  (69 in release 1.2), and every chain has a new order. Take this release's
+  ``rb_slice_scan_chains.txt``.
+- Spare cells: 425 spare cells in the same 25 groups, at new places
+  (``rb_slice_spare_cells.txt``).
+- Power: 185.7 mW on the sustained workload against 184.4 mW (sign-off power check, run r20).
+  The block's own drop is 1.93% on VDD and 1.36% on VSS (1.93% and 1.35% in release 1.2).
+- Unchanged: pins and their places, the LEF outline and blockages, the M9 straps, the budgets,
+  the resets and their lengths, and the register map.
 
 Release 1.2 against release 1.1
 -------------------------------
@@ -368,7 +403,7 @@ one set of extraction rules.
 
 The core clock's latency does not enter the spread, since the two clocks are asynchronous.
 The target fails on a miss, and when a bit or a corner cannot be timed. The finished layout
-(run r18) gives, as delivered in ``rb_slice_gray_report.txt``:
+(run r20) gives, as delivered in ``rb_slice_gray_report.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +412,17 @@ The target fails on a miss, and when a bit or a corner cannot be timed. The fini
      - Worst delay, SS / FF (ps)
      - Spread, SS / FF (ps)
    * - 0
-     - 196.1 / 92.9
-     - 18.0 / 8.8
+     - 194.8 / 92.2
+     - 23.7 / 11.0
    * - 1
-     - 190.2 / 89.6
-     - 8.2 / 4.3
+     - 193.3 / 91.0
+     - 21.6 / 9.9
    * - 2
-     - 192.1 / 90.8
-     - 23.0 / 11.0
+     - 194.8 / 92.0
+     - 23.8 / 11.3
    * - 3
-     - 226.0 / 103.8
-     - 77.9 / 33.6
+     - 220.4 / 100.9
+     - 53.8 / 22.1
 
 Hand-off views
 --------------
@@ -397,7 +432,7 @@ flow, merges the GDS, writes the LEF, both timing models and both modes' constra
 corner, makes the Gray bus report afresh, copies the netlist and parasitics, and runs three
 checks that compare the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
 check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
-files and their sizes. The figures in these notes come from the views of run r18, release 1.2.
+files and their sizes. The figures in these notes come from the views of run r20, release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +549,9 @@ may read up to 10 ps worse or 2 ps better than the block:
 - Better only by the error of interpolating the tables and the drive of the clock pins, each
   under 1 ps.
 
-Run r18's models gave, as model minus block (ps). Run r12 (release 1.0) read lane 3's inputs
-8.2 ps worse at SS, for the cause above; in runs r15 and r18 every group agrees within 0.7 ps.
+Run r20's models gave, as model minus block (ps). Run r12 (release 1.0) read lane 3's inputs
+8.2 ps worse at SS, for the cause above. In runs r15 and r18 every group agreed within 0.7 ps,
+and in run r20 within 0.91 ps.
 
 .. list-table::
    :header-rows: 1
@@ -526,49 +562,49 @@ Run r18's models gave, as model minus block (ps). Run r12 (release 1.0) read lan
      - Setup FF
      - Hold FF
    * - Lane 0 to 2 inputs, largest
-     - +0.33
-     - -0.46
-     - +0.36
-     - -0.52
-   * - Lane 3 inputs
      - +0.51
-     - -0.57
-     - +0.52
-     - -0.63
+     - -0.68
+     - +0.64
+     - -0.91
+   * - Lane 3 inputs
+     - +0.33
+     - -0.51
+     - +0.41
+     - -0.55
    * - Tool-port outputs
-     - -0.21
-     - +0.08
      - -0.18
-     - -0.09
+     - +0.07
+     - -0.14
+     - -0.33
    * - ``tp_ready``
-     - -0.18
-     - +0.06
-     - +0.02
-     - +0.06
+     - +0.04
+     - -0.05
+     - +0.04
+     - -0.07
    * - Register inputs
-     - +0.01
-     - -0.18
-     - +0.06
+     - -0.01
      - -0.16
+     - +0.02
+     - -0.15
    * - Register outputs
-     - -0.40
-     - +0.16
-     - -0.29
-     - -0.03
+     - -0.42
+     - +0.02
+     - -0.26
+     - -0.15
    * - Scan inputs
-     - -0.43
-     - -0.40
-     - -0.34
-     - -0.44
+     - +0.09
+     - -0.26
+     - +0.05
+     - -0.25
    * - Scan outputs
-     - -0.65
-     - -0.12
-     - -0.49
+     - -0.27
+     - -0.15
+     - -0.37
      - -0.12
 
 Without the clock reconvergence credit, the block's worst ``tp_ready`` setup slack at SS is
-13.1 ps (12.9 ps in the model), against +17.5 ps in sign-off with the credit (run r18). In
-release 1.1 it was 0.3 ps, so a top that times the model now has about 13 ps on that budget.
+17.7 ps (17.8 ps in the model), against +18.7 ps in sign-off with the credit (run r20). In
+release 1.1 it was 0.3 ps, so a top that times the model now has about 17 ps on that budget.
 
 A slow model written from the placed database, which has no clock tree and no parasitics,
 failed the comparison on 17 of the 20 port groups at SS (run r13 lists the excerpt).

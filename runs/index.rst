@@ -193,20 +193,29 @@ judged there.
      - 0
      - 0 on the default draw
      - as r18; release 1.2
+   * - :doc:`r20_repairs_whole_signoff`
+     - be4cbc8
+     - repairs of release 1.2 laid out from synthesis; whole run, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +7.4 FF (sign-off)
+     - 0
+     - 0 on the default draw
+     - 19,860 um2 of cells, 185.7 mW
 
-The units of the finished layout of release 1.2 (``units.png``, made with ``make picture-units``
-on the layout of run r18):
+The units of the finished layout of run r20 (``units.png``, made with ``make picture-units``
+on that layout):
 
 .. image:: units.png
-   :alt: Units, macros and clock pins of the finished layout of release 1.2, run r18
+   :alt: Units, macros and clock pins of the finished layout of run r20
 
-The finished layout of release 1.2 (``final.png``, made with ``make picture PICTURE_STAGE=final``
-on the layout of run r18 and scaled to 600 pixels with ImageMagick):
+The finished layout of run r20 (``final.png``, made with ``make picture PICTURE_STAGE=final``
+on that layout and scaled to 600 pixels with ImageMagick):
 
 .. image:: final.png
-   :alt: Finished layout of release 1.2, run r18
+   :alt: Finished layout of run r20
 
-The placed layout of release 1.2 (``placed.png``, the same layout before the clock trees):
+The placed layout of run r20 (``placed.png``, the same layout before the clock trees):
 
 .. image:: placed.png
-   :alt: Placed layout of release 1.2, banks in two rows of four on the east side
+   :alt: Placed layout of run r20, banks in two rows of four on the east side
