@@ -167,14 +167,19 @@ holds for the whole packet. A packet with mask 0 is discarded with no count.
 At the first cell, port ``p`` in the mask gets a copy when all of these hold in that cycle:
 
 - ``OCCUPANCY[p]`` is below ``FREE_COUNT`` shifted right by ``THRESHOLD_SHIFT[p]``.
-- Port ``p`` has fewer than 128 descriptors reserved or queued.
-- The free list has a cell ready.
+- Port ``p`` has fewer than 128 descriptors reserved or queued. A descriptor stops counting
+  when port ``p`` takes it from its queue, which the port does one packet before it has a
+  free slot.
+- The free list has a cell ready. It has one whenever more than 8 cells are free, or at
+  least one is free and none was freed in the last 16 core cycles; otherwise it may have
+  none.
 
 If some port is admitted, each refused port in the mask counts a partial-replication drop.
 If none is, each port in the mask counts a drop. Every stored cell takes one free cell and
 adds 1 to the occupancy of each admitted port. If a later cell finds no free cell ready, the
 packet is dropped whole: each admitted port counts a drop, its stored cells are returned to
-the free list, and its occupancy is removed. The buffer holds 1,024 cells.
+the free list, and its occupancy is removed. The cells of a dropped or aborted packet return
+one about every four core cycles, after those of earlier drops. The buffer holds 1,024 cells.
 
 Occupancy of a port is the number of stored cells that the port has still to read. It falls
 by one when the port's read of a cell is granted.
@@ -186,10 +191,12 @@ A port sends the packets admitted to it in the order of admission and never inte
 packets. Each cell leaves as four beats: beat ``k`` carries cell bits ``128k+127:128k``, so
 beat 0 holds the header. ``tp_last`` is 1 on beat 3 of the packet's last cell. A beat moves
 on a rising edge of ``core_clk`` at which ``tp_valid`` and ``tp_ready`` are both 1. While
-``tp_valid`` is 1 and ``tp_ready`` is 0, ``tp_data`` and ``tp_last`` hold. ``tp_ready`` may
-change in any cycle, whatever ``tp_valid`` is. With ``tp_ready`` held at 1, a port streams
-one beat a cycle once the first cell of a packet has arrived, up to 0.25 cells a cycle per
-port. ``tp_valid`` is 0 while the core is in reset.
+``tp_valid`` is 1 and ``tp_ready`` is 0, ``tp_valid``, ``tp_data`` and ``tp_last`` hold.
+``tp_ready`` may change in any cycle, whatever ``tp_valid`` is. With ``tp_ready`` held at 1,
+the four beats of a cell leave in consecutive cycles. Between two cells of a packet
+``tp_valid`` can fall for several cycles while other ports read from the same link memory,
+so a tool that needs a packet unbroken must buffer it. ``tp_valid`` is 0 while the core is
+in reset.
 
 Register port
 -------------
@@ -237,7 +244,10 @@ Addresses are word addresses on ``reg_addr``. Unused bits read 0 and are ignored
      - ``STATUS``
      - RO
      - 0
-     - Bits 3:0 lane up (lane ``i`` out of reset, seen by the core); bit 4 aligned
+     - Bits 3:0 lane up (lane ``i`` out of reset, seen by the core); bit 4 aligned. Bit ``i``
+       follows ``rx_rst_n<i>`` within 8 cycles of ``rx_clk<i>`` and 4 ``core_clk`` cycles,
+       and bit 4 follows within 16 ``core_clk`` cycles of the lane word or reset pin that
+       changes it
    * - 0x002
      - ``FREE_COUNT``
      - RO

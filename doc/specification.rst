@@ -302,8 +302,10 @@ The data loop runs from the request to beat 0 on the pins, cycles *g* to *g* + 8
 9 cycles. The slot is held for 3 more cycles while beats 1 to 3 leave, and the next request
 for that slot is made in the cycle that beat 3 is shown, so a slot turns over every 11
 cycles. Three slots give 3/11 = 0.27 cells a cycle against the 0.25 of the stream, and two
-would give 0.18. A request taken through a register would make the turnover 12 cycles and
-leave no margin at all.
+would give 0.18. These margins hold for a port that reads alone. A wait in the round robin
+of its link memory lengthens the turnover, and the port then pauses between two cells of a
+packet. A request taken through a register would make the turnover 12 cycles and leave no
+margin at all.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~
