@@ -220,7 +220,9 @@ rises after ``core_rst_n`` falls and less than 1.1 cycles after it rises complet
 
 While ``reg_rst_n`` holds the register port in reset, ``reg_ack`` stays 0 and no request is
 taken. A request that the host holds through the port's reset is answered once the port has
-left reset, carried out like any other access.
+left reset, carried out like any other access. The port takes no request before the seventh
+rising edge of ``reg_clk`` after ``reg_rst_n`` rises; a request that is high then counts, for
+the figures above, as rising just before that edge.
 
 Register map
 ------------
