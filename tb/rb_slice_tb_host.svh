@@ -35,6 +35,7 @@
   bit      reg_abort = 1'b0;
   bit      reg_waiting = 1'b0;
   realtime reg_ack_taken = -1.0;
+  realtime reg_req_raised = -1.0;
   int      reg_low_cycles = 0;
   bit      reg_judged = 1'b0;
   int      reg_ack_count = 0;
@@ -107,6 +108,7 @@
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    reg_req_raised = $realtime;
     reg_waiting = 1'b1;
     for (int n = 0; n < 400; n++) begin
       @(negedge reg_clk);
@@ -213,8 +215,8 @@
     value = int'(word[10:0]);
   endtask
 
-  // Write the classifier and keep its shadow in step
-  task automatic set_class(input int tag, input byte mask);
+  // Let recent and coming packets of a tag take a new mask as well as the old one
+  function automatic void class_may_change(input int tag, input byte mask);
     realtime since;
     since = $realtime - 200.0;
     for (int id = packet_count - 1; id >= 1; id--) begin
@@ -227,6 +229,11 @@
     end
     class_mask_next[tag] = mask;
     class_changing[tag] = 1'b1;
+  endfunction
+
+  // Write the classifier and keep its shadow in step
+  task automatic set_class(input int tag, input byte mask);
+    class_may_change(tag, mask);
     reg_write_word(ADDR_CLASS + 12'(tag), {24'h0, mask});
     #(20.0);
     class_mask[tag] = mask;

@@ -437,7 +437,8 @@
     bit [31:0] status;
     int restart_row;
     realtime core_release;
-    realtime first_access;
+    realtime reg_release;
+    realtime taken_as_raised;
     bring_up();
 
     note("random configuration and traffic");
@@ -458,11 +459,21 @@
     wait_rows(generate_next + random_range(600, 1400));
     fork
       begin
+        bit junk_write;
+        int junk_tag;
+        bit [31:0] junk_wdata;
         bit [31:0] junk_data;
         bit junk_error;
         bit junk_acked;
-        reg_access(random_percent(50), ADDR_CLASS + 12'(random_range(1, 16)), random32(), junk_data,
-                   junk_error, junk_acked);
+        junk_write = random_percent(50);
+        junk_tag = random_range(1, 16);
+        junk_wdata = random32();
+        // A write cut off by the resets may still land before them, and packets of its tag then
+        // go to the new mask's ports until the core's reset.
+        if (junk_write) begin
+          class_may_change(junk_tag, junk_wdata[7:0]);
+        end
+        reg_access(junk_write, ADDR_CLASS + 12'(junk_tag), junk_wdata, junk_data, junk_error, junk_acked);
       end
     join_none
     repeat (random_range(1, 8)) @(negedge reg_clk);
@@ -497,24 +508,35 @@
         repeat (4) @(posedge reg_clk);
         @(negedge reg_clk);
         reg_rst_n = 1'b1;
+        reg_release = $realtime;
         reg_abort = 1'b0;
-        first_access = $realtime;
         reg_access(1'b0, ADDR_ID, '0, rdata, error, acked, 1'b1);
       end
     join
     note("every reset released");
 
-    // Accept reg_error on the first read only while the core may still have been in reset
+    // Judge the first read by the interface's window, counted from the core's release in 10 ns
+    // reg_clk cycles. A request held through the port's reset counts as rising just before the
+    // seventh rising edge of reg_clk after reg_rst_n rises, which here falls 6.5 cycles after the
+    // release at a falling edge. A read that counts as rising before the core's release or less
+    // than 1.1 cycles after it ends with reg_error, one from 1.1 to 2.4 cycles after it may end
+    // either way, and a later one returns the value.
+    taken_as_raised = reg_req_raised > reg_release + 6.5 * 10.0 ? reg_req_raised : reg_release + 6.5 * 10.0;
     checks++;
+    note($sformatf("first read counts as raised %0.3f ns after the core's release", taken_as_raised - core_release));
     if (!acked) begin
       fail("no reg_ack for the read in the first cycle after the register-port reset");
     end else if (error === 1'b1) begin
       if (rdata !== 32'h0) begin
         fail($sformatf("read ended with reg_error and reg_rdata %h", rdata));
       end
-      if (first_access > core_release + 30.0) begin
-        fail("read in the first cycle after reset ended with reg_error although the core was out of reset");
+      if (taken_as_raised > core_release + 2.4 * 10.0) begin
+        fail($sformatf("read counted as raised %0.3f ns after the core's release ended with reg_error",
+                       taken_as_raised - core_release));
       end
+    end else if (taken_as_raised < core_release + 1.1 * 10.0) begin
+      fail($sformatf("read counted as raised %0.3f ns after the core's release ended without reg_error",
+                     taken_as_raised - core_release));
     end else if (rdata !== ID_VALUE) begin
       fail($sformatf("ID reads %h in the first cycle after reset", rdata));
     end
