@@ -626,3 +626,9 @@ the macros' share of the power and of the IR drop, and the insertion delay of ``
 whose tree drives the macros' clock pins. Every other figure in these notes comes from the
 finished layout with the corner's own cell libraries and the platform's one set of extraction
 rules.
+
+That extraction, the one in ``rb_slice.spef``, is the router's. Sign-off extracts the layout
+again with the same rules and gets other capacitances. Timed with sign-off's parasitics, run
+r20's layout has its latest ``core_clk`` sink 2.5 ps later at SS and 4.0 ps later at FF and
+its ``reg_clk`` sinks 4.2 to 5.0 ps later, and its worst hold end at FF 5.4 ps lower (the
+specification's Hold repair section). The block keeps 10 ps of hold margin for this.

@@ -880,20 +880,20 @@ Spare flops are on no chain.
 Hold repair
 -----------
 
-Hold repair runs at two stages: after the tree, and on extracted wires in the ECO stage after
-the routed trim. Each aims past the 8 ps hold uncertainty by a margin of 10 ps. Sign-off read
-the fast-corner hold of the finished layout 0.6 ps below the ECO stage's own figure in run r12
-(8.6 against 9.15 ps), 2.4 ps below it in run r15 (2.9 against 5.3 ps) and 0.5 ps below it in
-run r18, always at a path that an earlier stage had padded.
+Hold repair runs at two stages: after the tree, and in the ECO stage on the extracted wires of
+the routed trim. Each aims past the 8 ps hold uncertainty by a margin of 10 ps. The
+global-route stage repairs setup only: pads sized there, on estimated wires and the untrimmed
+tree, were mostly not needed (in run r20, 4,382 of 4,899 lay on paths with 30 ps or more of
+hold slack at FF in the finished layout).
 
-Releases 1.0 to 1.2 also repaired hold on global routes, with 5 ps. Those pads were sized on
-estimated wires and on the tree before its routed trim, and most were not needed: in the first
-build of release 1.3 (run r20), 4,382 of that stage's 4,899 pads lay on paths with 30 ps or
-more of hold slack at FF in the finished layout. From release 1.3 the global-route stage
-repairs setup only. On the same placement and tree the ECO stage then padded 4 ends with its
-5 ps margin, and the hold buffers fell from 8,441 to 3,652. Its worst end, a scan hop into a
-tool port's slot register, read +5.15 ps in the flow and -0.2 ps in sign-off, a gap of 5.4 ps,
-so the ECO stage's margin rose to 10 ps (run r20).
+The margin covers the gap between the router's extraction, on which the ECO stage repairs,
+and sign-off's own extraction of the same layout. On the two clock nets compared their
+resistances agree within 2%, but their capacitances do not (6.16 against 5.09 fF on the leaf
+net behind port 7's slot 2 clock gate). With the same timer, libraries and constraints,
+sign-off's parasitics of run r20's layout put the latest ``core_clk`` sink 2.5 ps later at SS
+and 4.0 ps later at FF and the ``reg_clk`` sinks 4.2 to 5.0 ps later, and read the worst
+hold end at FF, a scan hop into that slot's data register, at +7.4 ps against +12.8 ps with
+the router's parasitics; sign-off itself read +7.4 ps there.
 
 Release 1.1 ended with 22,926 hold buffers, 8.5% of its cell area. The table gives the pins
 that their chains end at (run r15, counted with ``scripts/hold_buffers.py``).
@@ -946,8 +946,6 @@ hold repair alone may use them, at all three stages. At the fast corner ``HB4xp6
 cells. They are counted as hold buffers. A delay cell's delay grows with its load several
 times faster than a buffer's, so the correlation of the ECO stage's hold with sign-off's is
 measured on each whole run, and the ECO stage's margin is raised when the gap exceeds 3 ps.
-Run r18 read +9.9 ps at FF in the ECO stage and +9.4 ps in sign-off, so the margin stayed at
-5 ps, and run r20's gap of 5.4 ps raised it to 10 ps.
 
 Flop inputs: the ``D`` pins that keep hold buffers are those of gated groups fed by other gated
 groups: the east bus registers ``g_east`` from the western banks' ``out_data``, and the banks'
