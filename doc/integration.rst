@@ -309,7 +309,12 @@ file per mode and corner, and is laid out anew from synthesis. For the chip top:
   or ``reg_error`` with ``reg_rdata`` 0. An access whose ``reg_req`` rises less than 1.1
   ``reg_clk`` cycles after ``core_rst_n`` rises completes with ``reg_error``, and one that rises
   1.1 to 2.4 cycles after it may, so wait 2.4 cycles after releasing ``core_rst_n`` or repeat
-  an access that ends in ``reg_error``.
+  an access that ends in ``reg_error``. The port takes no request before the seventh rising
+  edge of ``reg_clk`` after ``reg_rst_n`` rises.
+- Tool ports (a correction of the interface page; release 1.2 behaves the same): with
+  ``tp_ready`` held at 1, ``tp_valid`` can fall for several cycles between two cells of a
+  packet while other ports read from the same link memory, so a tool that needs a packet
+  unbroken must buffer it.
 - Lanes: the row that shows a marker error is consumed, so the lanes align on the next marker
   row after it. A stray marker costs one marker error and the rows up to the next marker row.
 - Constraints: take ``rb_slice_func_slow.sdc`` and ``rb_slice_shift_slow.sdc`` at SS and the
@@ -432,7 +437,8 @@ flow, merges the GDS, writes the LEF, both timing models and both modes' constra
 corner, makes the Gray bus report afresh, copies the netlist and parasitics, and runs three
 checks that compare the views with the block. Everything lands in ``build/flow/handoff/``. The target fails if a
 check fails or cannot run, or if any view is missing or empty, and it ends with a list of the
-files and their sizes. The figures in these notes come from the views of run r20, release 1.3.
+files and their sizes. The figures in these notes come from the views of run r20; the release
+run r21 of release 1.3 (commit 3e18086) wrote the same views byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -202,6 +202,15 @@ judged there.
      - 0
      - 0 on the default draw
      - 19,860 um2 of cells, 185.7 mW
+   * - :doc:`r21_release_1_3`
+     - 3e18086
+     - release run of release 1.3, SIGNOFF PASS
+     - +18.7 (sign-off)
+     - 0
+     - +7.4 FF (sign-off)
+     - 0
+     - 0 on 462 windows (twelve draws)
+     - as r20; release 1.3
 
 The units of the finished layout of run r20 (``units.png``, made with ``make picture-units``
 on that layout):

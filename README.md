@@ -23,19 +23,16 @@ names carry no unit take the unit of most of their neighbours. The routed layout
 
 Each release is named by its commit; the repository keeps no tags.
 
-**Release 1.3 (not yet released)** is the state of commit 9dd91c7. It repairs three
-faults of release 1.2's RTL, each shown by a testbench test that fails on release 1.2 (a
-register request held through a register-port reset was never answered, a read whose answer
-crossed a core reset could return 0 without `reg_error`, and a stray marker just before the
-real markers made the lanes align a few words apart), hands off the stand-alone constraints
-as one file per mode and corner, and repairs hold after the tree and on extracted wires only,
-which took the hold buffers from 8,441 to 3,744 on the same placement (the specification's
-RTL freeze and Hold repair sections, run r20). The block was laid out anew from synthesis, and
-the whole run r20 on a clean clone of commit be4cbc8 gave **SIGNOFF PASS**, then passed the own
-checks and built and checked the hand-off views. Its release run (`make signoff
-SIGNOFF_ARGS="--release --out build/release"` on a clean clone) has not been made yet, so
-release 1.2 stays the last release, and you should take release 1.3's views from a rebuild of
-commit 9dd91c7 once its release run has passed.
+**Release 1.3** is commit 3e18086. It repairs three faults of release 1.2's RTL, each shown
+by a testbench test that fails on release 1.2 (a register request held through a
+register-port reset was never answered, a read whose answer crossed a core reset could return
+0 without `reg_error`, and a stray marker just before the real markers made the lanes align a
+few words apart), hands off the stand-alone constraints as one file per mode and corner, and
+repairs hold after the tree and on extracted wires only, which took the hold buffers from
+8,441 to 3,744 on the same placement (the specification's RTL freeze and Hold repair
+sections, run r20). Its release run gave **SIGNOFF PASS** under the release bars (run r21),
+rebuilt run r20's layout byte for byte and gave its figures in every digit, then passed the
+own checks and built and checked the hand-off views.
 
 **Release 1.2** is commit ae1d2e4. It kept release 1.1's RTL and changed the layout flow: scan
 chains stitched after the clock tree, macros clocked earlier, delay cells for hold repair and
@@ -60,8 +57,10 @@ come from `make handoff`, and `doc/integration.rst` tells the chip top how to us
 
 Figures come from the whole sign-off run r20, made from a clean clone of commit be4cbc8, which
 gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). Later commits change only documents and records. Run r20 compares every figure
-with release 1.2.
+applicable). The release run r21 of commit 3e18086 rebuilt the same layout and gave the same
+figures (29 checks passed under the release bars, record included); between the two commits
+only the testbench, documents and records changed, and later commits change only documents
+and records. Run r20 compares every figure with release 1.2.
 
 | Target (the specification's, and the goals of releases 1.1 and 1.2) | Measured | Run |
 |---|---|---|
@@ -81,7 +80,7 @@ with release 1.2.
 | Routing M1 to M7, M8 and M9 for power | 0 router violations, no open net, no short | r20 |
 | Gray bus spread 150 ps and delay under 678 ps | 53.8 ps and 220.4 ps worst at SS (lane 3); 22.1 ps and 100.9 ps at FF | r20 |
 | Static IR drop at most 2.5% per rail | 1.93% VDD and 1.36% VSS | r20 |
-| DRC and LVS | DRC: no violation on the 143 of 713 windows of the default draw; LVS passes | r20 |
+| DRC and LVS | DRC: no violation on 462 of 713 windows (the default draw and eleven draws with other seeds on the same layout); LVS passes | r20, r21 |
 | Every digital port buffered | electrical check passes (13 of 13) | r20 |
 | Coverage and mutants | 98.2% of lines, 96.9% of branches; mutants 93.3% (all) and 95.0% (control) | r20 |
 | Size | 85,389 synthesized cells, 35,572 registers, 106,464 standard cells and 13 macros finished | r20 |
@@ -95,7 +94,8 @@ with its tests for those repairs, the constraints for both modes, the flow from 
 through placement with spare cells, clock trees with gate copies and macros clocked earlier,
 scan chains stitched from the tree's leaf nets, hold repair after the tree and on extracted
 wires, routing, the routed clock trim and timing ECO and fill, with the finished netlist proved
-equal to the RTL, the whole sign-off run r20 (SIGNOFF PASS, `signoff/pending` empty), the
+equal to the RTL, the whole sign-off run r20 and the release run r21 of release 1.3 (SIGNOFF
+PASS, `signoff/pending` empty), the
 project's own checks (Gray buses, clocks, layout statistics with the spare cells, hold buffers
 by end, scan shift through all 21 chains and the four-state check), and the hand-off views with
 their checks (`make handoff`: stand-alone constraints per mode and corner, read back for setup
@@ -110,18 +110,22 @@ laid out once more from synthesis.
 
 Open or known to be weak:
 
-- The release run of release 1.3 has not been made; run r20 is a whole run with `--record`,
-  not under the release bars.
-- DRC is judged on sampled windows. Run r20's draw checked 143 of the 713 windows of
-  its layout; release 1.2's 19 draws had reached 501 of them on its own layout. The other
-  windows were not checked. No draw found a violation.
-- The ECO stage's hold margin is 10 ps because sign-off read a scan hop 5.4 ps worse than the
-  flow did (run r20); the cause of that gap was not found.
+- DRC is judged on sampled windows: twelve draws on release 1.3's layout checked 462 of its 713
+  windows (run r21). The other windows were not checked. No draw found a violation.
+- The router's extraction, on which the flow repairs and from which the hand-off SPEF comes,
+  and sign-off's own extraction of the same layout differ in capacitance. With sign-off's
+  parasitics the worst hold end at FF reads 5.4 ps lower and the clocks reach their latest
+  sinks up to 5 ps later (the specification's Hold repair section, the integration notes).
+  The ECO stage's 10 ps hold margin covers the gap in run r20; the flow does not time with
+  sign-off's parasitics.
 - The register port refuses an access whose request rises up to 2.4 `reg_clk` cycles after
-  `core_rst_n` rises, while core-ready crosses its synchronizer (interface page). The
-  testbench's `resets_together` run accepts `reg_error` on a first read up to 30 ns after the
-  core's release, looser than that bound, and the held counter read of the `registers` run
-  has about 3.5 ns of room between the port's reset and the end of the counter clear.
+  `core_rst_n` rises, while core-ready crosses its synchronizer (interface page). The held
+  counter read of the testbench's `registers` run has about 3.5 ns of room between the port's
+  reset and the end of the counter clear, so a slower port would move it out of the clear
+  without failing the test.
+- With `tp_ready` held at 1, a tool port can pause between two cells of a packet while other
+  ports read from the same link memory (up to 21 cycles with eight ports taking the same
+  packets); the interface tells a tool that needs a packet unbroken to buffer it.
 - The equivalence of the finished netlist and the RTL is proved in two steps, the placed
   netlist against the RTL and the finished one against the placed one, since the finished
   netlist against the RTL gave no answer with the tree's gate copies (run r14). The copies of a
@@ -145,7 +149,7 @@ the unit testbenches, `signoff run signoff/rb_slice.toml --only lock,design,benc
 the flow from synthesis to the finished design (routing, the routed timing ECO and fill),
 the placement and routing checks, the floorplan and scan check of the finished layout, the
 early sign-off of the placed design and the equivalence proof of the finished netlist against
-the RTL, in two steps through the placed netlist. A clean clone of commit be4cbc8 passed in 27 minutes (1,624 s) with an empty HOME ("ci: all checks passed"), beside the whole run r20; later commits change only documents and records.
+the RTL, in two steps through the placed netlist. A clean clone of commit 2b698dc passed in 36 minutes (2,162 s) with an empty HOME ("ci: all checks passed"), beside the release run r21; later commits change only documents and records.
 
 | Command | What it does |
 |---|---|
