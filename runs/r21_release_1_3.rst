@@ -4,7 +4,7 @@ r21: release run of release 1.3
 The release run was ``make signoff SIGNOFF_ARGS="--release --out build/release" SIGNOFF_JOBS=4
 THREADS=8`` on a clean clone of commit 3e18086, with an empty HOME and a build folder that
 started empty, in a folder with the lock beside it. Between commit be4cbc8 of run r20 and
-commit 3e18086 only the testbench (the ``resets_together`` run, and a helper that it shares
+commit 3e18086 only the testbench (the ``resets_together`` run, and a function that it shares
 with every class-table write), documents and records changed. The run
 rebuilt the design from synthesis in 12 minutes, to the same finished DEF and GDS as run r20
 (SHA-256 e17dab1f... and 48e3a20c...). It ran every check with the release bars in 7,978 s on
