@@ -207,8 +207,11 @@ least its minimum length.
 
 After ``core_rst_n`` rises, the counter clear takes 64 ``core_clk`` cycles and the first
 packet waits for a marker on every lane. Register accesses made while the core is in reset
-complete with ``reg_error``, and so may those that start up to 2.4 ``reg_clk`` cycles after
-``core_rst_n`` rises, while the core's ready status crosses into the register clock.
+complete with ``reg_error``, and at the reset's edges they follow the interface's Register
+port figures: one that starts up to 2.4 ``reg_clk`` cycles after ``core_rst_n`` rises may
+complete with ``reg_error``, while the core's ready status crosses into the register clock,
+and one raised less than 3 cycles after the host sampled the previous ``reg_ack`` may
+complete as usual.
 
 Scan
 ----
@@ -307,7 +310,8 @@ file per mode and corner, and is laid out anew from synthesis. For the chip top:
   port has left reset, and a write held that way is carried out again (every write of the
   register map is idempotent). A read whose answer crosses a core reset returns the register,
   or ``reg_error`` with ``reg_rdata`` 0. An access whose ``reg_req`` rises less than 1.1
-  ``reg_clk`` cycles after ``core_rst_n`` rises completes with ``reg_error``, and one that rises
+  ``reg_clk`` cycles after ``core_rst_n`` rises completes with ``reg_error`` (unless it rises
+  less than 3 cycles after you sampled the previous ``reg_ack``), and one that rises
   1.1 to 2.4 cycles after it may, so wait 2.4 cycles after releasing ``core_rst_n`` or repeat
   an access that ends in ``reg_error``. The port takes no request before the seventh rising
   edge of ``reg_clk`` after ``reg_rst_n`` rises.

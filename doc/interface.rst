@@ -208,15 +208,18 @@ only after it has seen ``reg_req`` low, or after its own reset: a request still 
 port leaves reset is taken as a new access. An access is carried to the core through two-flop
 synchronizers and takes about 6 ``reg_clk`` cycles.
 
-An access to an address not in the map, a write to a read-only register, and any access made
-while the core is in reset complete with ``reg_error`` = 1, ``reg_rdata`` = 0 and no effect.
+An access to an address not in the map, a write to a read-only register, and an access made
+while the core is in reset complete with ``reg_error`` = 1, ``reg_rdata`` = 0 and no effect; at
+the edges of a core reset the figures below decide.
 The port sees the core's reset through a two-flop synchronizer: it answers with ``reg_error``
 an access that starts while it sees the core in reset, without passing it to the core, and
 one already passed to the core as soon as it sees the reset. An access in progress when
 ``core_rst_n`` falls, or whose ``reg_req`` rises between 1.1 and 2.4 ``reg_clk`` cycles after
 it rises, completes either with ``reg_error`` or as usual. Any other access whose ``reg_req``
 rises after ``core_rst_n`` falls and less than 1.1 cycles after it rises completes with
-``reg_error``.
+``reg_error``, unless its ``reg_req`` rises less than 3 ``reg_clk`` cycles after the edge at
+which the host sampled the previous ``reg_ack`` high. The port takes such a request only once
+it has ended the previous access, and it may then complete as usual.
 
 While ``reg_rst_n`` holds the register port in reset, ``reg_ack`` stays 0 and no request is
 taken. A request that the host holds through the port's reset is answered once the port has
@@ -348,7 +351,8 @@ Resets of one domain
    * - ``core_rst_n``
      - Buffer, free list, queues, occupancies and tool ports are emptied, thresholds and the
        classifier table return to their reset values, and counters are cleared
-     - Lanes keep writing. Register accesses complete with ``reg_error``. After reset the
+     - Lanes keep writing. Register accesses complete with ``reg_error``, at the reset's
+       edges as the Register port section gives. After reset the
        core takes each lane's synchronized write pointer and hunts
    * - ``reg_rst_n``
      - An access in flight is abandoned; no ``reg_ack`` is given for it. A request still held

@@ -752,7 +752,7 @@ asynchronous reset. A domain's clock must run while its reset is low. A pin may 
 rise at any time, and the domain's logic follows two or three cycles later. No port accepts
 a transfer while the logic behind it is in reset. A lane in reset writes nothing,
 ``tp_valid`` is 0 while the core is in reset, and the register port takes no request in its
-own reset and answers every access with ``reg_error`` while the core is in reset.
+own reset and answers with ``reg_error`` while it sees the core in reset.
 
 .. list-table::
    :header-rows: 1
