@@ -122,7 +122,10 @@ Open or known to be weak:
   `core_rst_n` rises, while core-ready crosses its synchronizer (interface page). The held
   counter read of the testbench's `registers` run has about 3.5 ns of room between the port's
   reset and the end of the counter clear, so a slower port would move it out of the clear
-  without failing the test.
+  without failing the test. A request raised less than 3 cycles after the previous answer is
+  taken only once the port has ended that access, and may then complete as usual even if it
+  rose during the core reset (interface page); no testbench test raises one there and judges
+  the outcome.
 - With `tp_ready` held at 1, a tool port can pause between two cells of a packet while other
   ports read from the same link memory (up to 21 cycles with eight ports taking the same
   packets); the interface tells a tool that needs a packet unbroken to buffer it.
